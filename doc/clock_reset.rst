@@ -136,6 +136,13 @@ ends when both have happened, and from then on a memory PLL loss resets the
 ``clk_hram`` domains alone. Every domain reset releases three edges of its own
 clock later, so a domain whose clock does not run stays in reset.
 
+``rst_core_processing`` clears about 20,000 flip-flops spread over the whole
+die. Its synchronizer drives a DCCA, so the reset reaches them on a global line
+instead of taking general routing from every tile. The release still comes from
+the synchronizer's last register, and the global line adds a nearly equal
+delay on the way to every flip-flop. nextpnr does not time the release against
+``clk_core`` (recovery and removal), so that margin is not reported.
+
 The pulser drives are cleared in every reset, because their I/O registers take
 ``rst_tx`` on their asynchronous clear. During configuration the I/O registers
 hold their global-reset value of zero and the board pull-downs keep the pulser

@@ -88,7 +88,17 @@ module reset_control #(
 
     // DOMAIN RESETS
     reset_sync core_reset       (.clk(clk_core),         .rst_in(system_hold),                .rst_out(rst_core));
-    reset_sync processing_reset (.clk(clk_core),         .rst_in(system_hold | request_core), .rst_out(rst_core_processing));
+    // The register file samples the processing reset as data, to report it.
+    /* verilator lint_off SYNCASYNCNET */
+    logic processing_hold;
+    /* verilator lint_on SYNCASYNCNET */
+
+    reset_sync processing_reset (.clk(clk_core),         .rst_in(system_hold | request_core), .rst_out(processing_hold));
+
+    // The processing reset reaches about 20,000 flip-flops across the die, so it is driven
+    // onto a global line rather than through the general routing.
+    DCCA processing_reset_buffer (.CLKI(processing_hold), .CE(1'b1), .CLKO(rst_core_processing));
+
     reset_sync tx_reset         (.clk(clk_tx),           .rst_in(system_hold | request_tx),   .rst_out(rst_tx));
     reset_sync usb_reset        (.clk(clk_usb),          .rst_in(rst_watchdog),               .rst_out(rst_usb));
 

@@ -2,6 +2,7 @@
 --timescale 1ns/1ps
 sim/primitives/models.vlt
 sim/primitives/CLKDIVF.sv
+sim/primitives/DCCA.sv
 sim/primitives/ECLKSYNCB.sv
 sim/primitives/EHXPLLL.sv
 sim/primitives/IDDRX2F.sv

@@ -11,7 +11,7 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path("tests/top")
 BUILD = pathlib.Path("build/top")
-PRIMITIVES = ["CLKDIVF", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX1F", "OFS1P3DX", "OSCG"]
+PRIMITIVES = ["CLKDIVF", "DCCA", "ECLKSYNCB", "EHXPLLL", "IDDRX2F", "ODDRX1F", "OFS1P3DX", "OSCG"]
 BENCH = ["converter_model.sv", "bridge_host.sv", "top_tb.sv"]
 
 # Output delays drift once imaging runs, A by +8.5 ns and D by -8 ns, more than one 8.33 ns core period
