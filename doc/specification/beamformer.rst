@@ -142,9 +142,9 @@ Schedule
 
 Cycles below are emission cycles. Each beam has a fundamental job starting in
 cycle ``J = 40 + 8b`` and a harmonic job starting in ``J + 4``. A job uses each
-multiplier for four cycles. Multiplier 0 forms ``(b1 - b0).I x f``, ``w x
-cos``, ``(b1 - b0).Q x f`` and ``w x sin``, in this order, and multiplier 1
-forms ``Ii x pc``, ``Qi x pc``, ``Ii x ps`` and ``Qi x ps`` of the same job
+multiplier for four cycles. Multiplier 0 forms ``(b1 - b0).Q x f``, ``w x
+cos``, ``(b1 - b0).I x f`` and ``w x sin``, in this order, and multiplier 1
+forms ``Qi x pc``, ``Ii x ps``, ``Qi x ps`` and ``Ii x pc`` of the same job
 four cycles later. Both are ``dsp_mult`` instances, whose product is available
 two cycles after the operands are presented. Registers in the last column load
 at the end of the cycle. For the harmonic job, add 4 to every cycle.
@@ -156,37 +156,49 @@ J - 5  ``n``                                                                read
 J - 4                                                                       read address ``n + 1``
 J - 3                                                                       ``b0`` = buffer word ``n``
 J - 2  ``phi``                                                              ``b1``, table address (cos)
-J - 1                                                                       ``A = (b1 - b0).I``
+J - 1                                                                       ``A = (b1 - b0).Q``
 J      ``f``, ``phi``, ``w``  ``A x f``                                     ``A = w``, table address (sin), table word
-J + 1                         ``w x cos``                                   ``A = (b1 - b0).Q``
-J + 2  ``f``, ``w``           ``A x f``                                     ``Ii``, ``A = w``, table word
+J + 1                         ``w x cos``                                   ``A = (b1 - b0).I``
+J + 2  ``f``, ``w``           ``A x f``                                     ``Qi``, ``A = w``, table word
 J + 3                         ``w x sin``                                   ``pc``
-J + 4                                                ``Ii x pc``            ``Qi``
-J + 5                                                ``Qi x pc``            ``ps``
-J + 6                                                ``Ii x ps``            held = ``Ii pc``
-J + 7                                                ``Qi x ps``
-J + 8                                                                       ``oQ`` = previous + ``Ii ps``
-J + 9                                                                       ``oI`` = held - ``Qi ps``
+J + 4                                                ``Qi x pc``            ``Ii``
+J + 5                                                ``Ii x ps``            ``ps``
+J + 6                                                ``Qi x ps``            previous = ``Qi pc``
+J + 7                                                ``Ii x pc``            ``oQ`` = previous + ``Ii ps``
+J + 8                                                                       previous = NOT ``Qi ps``
+J + 9                                                                       ``oI`` = ``Ii pc`` + previous + 1
 =====  =====================  =====================  =====================  ==========================================
 
 ``A`` is the multiplier 0 operand register. Each band has its own pair of
 sample registers ``b0`` and ``b1``, loaded straight from its buffer, because
 the block RAM's clock-to-output (4.26 ns) leaves no room for a multiplexer
-before a register at 160 MHz. One read address serves both buffers, so the
-harmonic buffer is read four cycles after the fundamental one. Its pair is
-loaded at ``J + 1`` and ``J + 2`` and last read at ``J + 5``, and the
-fundamental pair is last read at ``J + 1`` and reloaded at ``J + 5``.
-``b0.I`` and ``b0.Q`` reach the interpolation adder through two registers that
-shift with each difference. ``Ii``, ``Qi``, ``pc`` and ``ps`` are written in
-this order one cycle apart and each lives four cycles, which lets multiplier 1
-take its four products in four consecutive cycles. ``oQ`` adds the product of
-the cycle before, and ``oI`` subtracts from the product held three cycles
-earlier, each in its own 34-bit adder. Only bits 33 to 16 of the 37-bit
-results are kept, so the 34 low bits are exact.
+before a register at 160 MHz. The registers keep 17 bits of ``I`` and of
+``Q`` and drop the sign copies in bits 35 and 17. One read address serves both
+buffers, so the harmonic buffer is read four cycles after the fundamental one.
+Its pair is loaded at ``J + 1`` and ``J + 2`` and last read at ``J + 8``, and
+the fundamental pair is last read at ``J + 4`` and reloaded at ``J + 5``.
+
+The multiplexer that picks one half of ``b0`` for a difference in the odd
+cycles picks the half that the interpolation adder needs in the even cycles,
+so ``b0.Q`` and ``b0.I`` reach the adder from the sample registers with no
+register of their own. ``Ii`` and ``Qi`` lie between ``b0`` and ``b1`` and are
+kept in 17 bits. The table word register is cleared in the cycles in which
+``f`` is the multiplier 0 operand, so that the two meet in an OR gate.
+
+Multiplier 1 takes the two terms of each output in adjacent cycles, so one
+34-bit register and one adder form both outputs. The register loads every
+cycle. It holds ``Qi pc`` for ``oQ`` and the inverted ``Qi ps`` for ``oI``,
+whose adder adds a carry of 1 to complete the negation. Only bits 33 to 16 of
+the 37-bit results are kept, so the 34 low bits are exact. This order needs
+``ps`` in cycle ``J + 5``, the cycle in which it leaves multiplier 0, so
+multiplier 1 takes it there from the product and in cycle ``J + 6`` from its
+register.
 
 The outputs of beam ``b`` are all valid in cycle ``54 + 8b``, in which
-``out_valid`` is high. Each multiplier issues one product per cycle, 32 per
-pixel, multiplier 0 from cycle 40 to 71 and multiplier 1 from 44 to 75.
+``out_valid`` is high. They load in cycles ``J + 7`` to ``J + 13``, after the
+previous beam's ``out_valid`` in ``J + 6``. Each multiplier issues one product
+per cycle, 32 per pixel, multiplier 0 from cycle 40 to 71 and multiplier 1
+from 44 to 75.
 
 Latch lifetime
 ~~~~~~~~~~~~~~
@@ -320,19 +332,33 @@ thirty-second of the 32 units. No DPR16X4 is used.
 ===============================  ======  =====  ======  ===  ===
 Block                            LUT4    CCU2C  FF      EBR  DSP
 ===============================  ======  =====  ======  ===  ===
-Channel unit                     381     60     689     2.5  2
+Channel unit                     416     44     609     2.5  2
 Adder trees (both bands)         0       1,272  2,460   0    0
 Delay unit                       1,623   1,128  5,874   15   12
-Beamformer                       14,141  4,393  30,535  95   76
+Beamformer                       15,269  3,886  27,985  95   76
 ===============================  ======  =====  ======  ===  ===
 
 About 300 LUT4 of the scheduler and result tags carry no block name and are
-counted only in the total. The channel unit synthesized alone gives 388 LUT4,
-60 CCU2C and 689 FF.
+counted only in the total. The channel unit synthesized alone gives 423 LUT4,
+44 CCU2C, 609 FF, no PFUMX, 2 DP16KD and 2 MULT18X18D. Its row above is the
+earlier per-unit count moved by the change measured on the unit alone, and the
+beamformer total was synthesized again after that change.
+
+The channel unit had 388 LUT4, 60 CCU2C and 689 FF before the schedule above.
+Reordering multiplier 1 to pair the terms of each output, which removes a
+34-bit register and an adder, and taking ``b0`` for the interpolation adder
+from the sample registers gave 440 LUT4, 44 CCU2C and 619 FF. The inversion
+of ``Qi ps`` and the three-way operand select of multiplier 1 account for most
+of the added LUT4. Dropping the sign copies and the top bit of ``Ii`` and
+``Qi``, and clearing the table word, then gave the figures above. The LUT
+positions (LUT4 plus two per CCU2C) go from 508 to 511 and the FF count falls
+by 80, 2,560 over the 32 units. The beamformer total moved by about 32 times
+these changes.
 
 Against the previous design (two latches of 121 bits per beam, all four beams
-processed in one 40-cycle slot) the beamformer goes from 25,805 LUT4, 5,429
-CCU2C and 52,140 FF to 14,141 LUT4, 4,393 CCU2C and 30,535 FF. The latches
+processed in one 40-cycle slot) the beamformer went from 25,805 LUT4, 5,429
+CCU2C and 52,140 FF to 14,141 LUT4, 4,393 CCU2C and 30,535 FF, before the
+channel unit changes above. The latches
 take 228 FF per unit (7,296 in all, from 30,976), and the operand selection
 of the two multipliers shrinks because each job uses one beam and one band.
 The EBR count rises by 21: 16 phasor tables and 5 more in the delay unit
@@ -347,14 +373,19 @@ Out of context at a 160 MHz target (nextpnr-ecp5 0.11.1, speed grade 8, with
 ========================  ======  ======  ======
 Block                     Seed 1  Seed 2  Seed 3
 ========================  ======  ======  ======
-Channel unit, static      189.1   191.0   188.8
-Channel unit, heap        166.6   166.6   172.9
+Channel unit, static      171.6   192.3   189.4
+Channel unit, heap        172.7   170.3   173.9
 Delay unit, static        177.5   172.8   190.5
 ========================  ======  ======  ======
 
 Figures are in MHz. In the channel unit the critical path on every run is a
 buffer read, from the block RAM's output (4.26 ns clock-to-output) straight
-into a sample register. An earlier version with one sample pair for both bands
+into a sample register. The static seed 1 run placed a harmonic sample register
+14 rows from its block RAM, with 1.73 ns of routing on that net. Before the
+reordering of multiplier 1 the same runs gave 189.1, 191.0 and 188.8 MHz
+(static) and 166.6, 166.6 and 172.9 MHz (heap), with the same critical path.
+The product of multiplier 0 that now goes straight to multiplier 1 is not the
+critical path on any run. An earlier version with one sample pair for both bands
 put a band multiplexer on this path and reached 152 to 155 MHz with the heap
 placer. Its static placer runs made no progress on block RAM overlap and were
 stopped.

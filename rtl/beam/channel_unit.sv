@@ -90,17 +90,19 @@ module channel_unit #(
     // The selects of the wide multiplexers are decoded from the next step and registered, to keep
     // the step counter and its decode off the operand paths.
     logic [5:0] step_next;
+    logic [2:0] sub_next;
     logic       harmonic, quadrature, weight_harmonic;
 
     assign step_next   = begin_pixel ? 6'd0 : running ? step + 6'd1 : step;
+    assign sub_next    = step_next[2:0];
     assign table_octet = 3'((step_next + 6'd2) >> 3);
 
     always_ff @(posedge clk) begin
         job_beam        <= 2'(step_next[5:3] - 3'd1);
         index_beam      <= step_next[4:3];
         table_beam      <= 2'(table_octet - 3'd1);
-        harmonic        <= step_next[2] ^ step_next[1];    // harmonic pair at sub 3 and 5
-        quadrature      <= !step_next[1];
+        harmonic        <= sub_next == 3'd0 || sub_next == 3'd3 || sub_next == 3'd5 || sub_next == 3'd6;
+        quadrature      <= sub_next == 3'd2 || sub_next == 3'd3 || sub_next == 3'd6 || sub_next == 3'd7;
         weight_harmonic <= step_next[2];
     end
 
@@ -128,43 +130,40 @@ module channel_unit #(
 
     // SAMPLE PAIRS
     // Each buffer word goes straight into a register, because the block RAM's clock-to-output
-    // leaves no room for a multiplexer before it.
-    logic [35:0] fund_0, fund_1, harm_0, harm_1;
+    // leaves no room for a multiplexer before it. The sign copies in bits 35 and 17 are dropped.
+    logic [33:0] fund_0, fund_1, harm_0, harm_1;
 
     always_ff @(posedge clk) begin
-        if (sub == 3'd5) fund_0 <= word_fund;
-        if (sub == 3'd6) fund_1 <= word_fund;
-        if (sub == 3'd1) harm_0 <= word_harm;
-        if (sub == 3'd2) harm_1 <= word_harm;
+        if (sub == 3'd5) fund_0 <= {word_fund[34:18], word_fund[16:0]};
+        if (sub == 3'd6) fund_1 <= {word_fund[34:18], word_fund[16:0]};
+        if (sub == 3'd1) harm_0 <= {word_harm[34:18], word_harm[16:0]};
+        if (sub == 3'd2) harm_1 <= {word_harm[34:18], word_harm[16:0]};
     end
 
     // MULTIPLIER 0 OPERANDS
-    // Per job: (b1 - b0).I x f, w x cos, (b1 - b0).Q x f, w x sin. The A operand is registered a
-    // step ahead, the B operand is f from the latch or the registered table word.
-    logic signed [17:0] low_half, high_half;
+    // Per job: (b1 - b0).Q x f, w x cos, (b1 - b0).I x f, w x sin. The A operand is registered a
+    // step ahead, the B operand is f from the latch or the registered table word. The b0 half
+    // feeds the difference in odd steps and the interpolation adder in even steps.
+    logic signed [16:0] low_half, high_half;
     logic signed [17:0] operand_a0, operand_b0;
     logic signed [17:0] table_word;
-    logic signed [17:0] base, base_delayed;
-    logic [35:0]        sample_0, sample_1;
+    logic [33:0]        sample_0, sample_1;
 
-    assign sample_0   = harmonic ? harm_0 : fund_0;
-    assign sample_1   = harmonic ? harm_1 : fund_1;
-    assign low_half   = quadrature ? $signed(sample_0[17:0]) : $signed(sample_0[35:18]);
-    assign high_half  = quadrature ? $signed(sample_1[17:0]) : $signed(sample_1[35:18]);
+    assign sample_0  = harmonic ? harm_0 : fund_0;
+    assign sample_1  = harmonic ? harm_1 : fund_1;
+    assign low_half  = quadrature ? $signed(sample_0[16:0]) : $signed(sample_0[33:17]);
+    assign high_half = quadrature ? $signed(sample_1[16:0]) : $signed(sample_1[33:17]);
 
     always_ff @(posedge clk) begin
-        if (sub[0]) begin
-            operand_a0   <= high_half - low_half;
-            base         <= low_half;
-            base_delayed <= base;
-        end else begin
-            operand_a0 <= $signed({2'b00, weight_harmonic ? weight_h[job_beam] : weight_f[job_beam]});
-        end
+        if (sub[0]) operand_a0 <= 18'(high_half) - 18'(low_half);
+        else        operand_a0 <= $signed({2'b00, weight_harmonic ? weight_h[job_beam] : weight_f[job_beam]});
 
-        if (!sub[0]) table_word <= table_cosine;
+        // Cleared while unused, so that f joins it through an OR gate
+        if (sub[0]) table_word <= '0;
+        else        table_word <= table_cosine;
     end
 
-    assign operand_b0 = sub[0] ? table_word : $signed({10'd0, frac[job_beam]});
+    assign operand_b0 = table_word | $signed({10'd0, sub[0] ? 8'd0 : frac[job_beam]});
 
     // Cosine at sub 6 and 2, sine at sub 0 and 4, as COS256 a quarter turn back.
     logic [7:0] table_phase;
@@ -183,47 +182,61 @@ module channel_unit #(
     dsp_mult multiplier_0 (.clk(clk), .ce(1'b1), .a(operand_a0), .b(operand_b0), .p(product_0));
 
     // INTERPOLATED SAMPLE AND APODIZED PHASOR
-    // The interpolation product is below 2^25 in magnitude, so bits 25:8 are the shifted value.
-    logic signed [17:0] interp_i, interp_q, phasor_c, phasor_s;
+    // An interpolated sample lies between b0 and b1, so 17 bits of the sum and of the shifted
+    // product (bits 24:8) are exact.
+    logic signed [16:0] interp_i, interp_q;
+    logic signed [17:0] phasor_c, phasor_s;
 
     always_ff @(posedge clk) begin
         case (sub[1:0])
-            2'd2: interp_i <= base_delayed + $signed(product_0[25:8]);
-            2'd0: interp_q <= base_delayed + $signed(product_0[25:8]);
+            2'd2: interp_q <= 17'(low_half + $signed(product_0[24:8]));
+            2'd0: interp_i <= 17'(low_half + $signed(product_0[24:8]));
             2'd3: phasor_c <= product_0[33:16];
             default: phasor_s <= product_0[33:16];
         endcase
     end
 
     // MULTIPLIER 1
-    // Per job: Ii x pc, Qi x pc, Ii x ps, Qi x ps, four steps after multiplier 0.
+    // Per job: Qi x pc, Ii x ps, Qi x ps, Ii x pc, four steps after multiplier 0. The first ps is
+    // taken from multiplier 0 in the step it appears, a step before its register holds it.
+    logic signed [17:0] operand_b1;
     logic signed [35:0] product_1;
+
+    always_comb begin
+        case (sub[1:0])
+            2'd1:    operand_b1 = product_0[33:16];
+            2'd2:    operand_b1 = phasor_s;
+            default: operand_b1 = phasor_c;
+        endcase
+    end
 
     dsp_mult multiplier_1 (
         .clk(clk), .ce(1'b1),
-        .a(sub[0] ? interp_q : interp_i),
-        .b(sub[1] ? phasor_s : phasor_c),
+        .a(18'(sub[0] ? interp_i : interp_q)),
+        .b(operand_b1),
         .p(product_1)
     );
 
     // ROTATED OUTPUT
-    // Only bits 33:16 of the 37-bit sum and difference are kept, so 34-bit adders are exact.
-    logic [33:0] held, previous, sum, difference;
+    // previous holds Qi pc for oQ and the inverted Qi ps for oI, whose carry in completes the
+    // negation. The constant 1 below bit 0 turns negate into that carry. Only bits 33:16 of the
+    // 37-bit results are kept, so a 34-bit adder is exact.
+    logic        negate;
+    logic [33:0] previous;
+    logic [34:0] total;
 
-    always_ff @(posedge clk) begin
-        previous <= product_1[33:0];
-        if (sub[1:0] == 2'd2) held <= product_1[33:0];
-    end
+    assign negate = !sub[1];
 
-    assign sum        = previous + product_1[33:0];
-    assign difference = held - product_1[33:0];
+    always_ff @(posedge clk) previous <= product_1[33:0] ^ {34{negate}};
+
+    assign total = {product_1[33:0], 1'b1} + {previous, negate};
 
     always_ff @(posedge clk) begin
         case (sub)
-            3'd0: out_fund_q <= sum[33:16];
-            3'd1: out_fund_i <= difference[33:16];
-            3'd4: out_harm_q <= sum[33:16];
-            3'd5: out_harm_i <= difference[33:16];
+            3'd7: out_fund_q <= total[34:17];
+            3'd1: out_fund_i <= total[34:17];
+            3'd3: out_harm_q <= total[34:17];
+            3'd5: out_harm_i <= total[34:17];
             default: ;
         endcase
     end
@@ -259,5 +272,5 @@ module channel_unit #(
 `endif
 
     logic unused;
-    assign unused = &{1'b0, product_0[35:34], product_0[7:0], product_1[35:34], sum[15:0], difference[15:0]};
+    assign unused = &{1'b0, product_0[35:34], product_0[25], product_0[7:0], product_1[35:34], total[16:0]};
 endmodule
