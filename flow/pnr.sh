@@ -17,6 +17,7 @@ nextpnr-ecp5 -q --85k --package CABGA381 --speed 8 \
     --router router2 \
     --threads "$THREADS" \
     --seed "$SEED" \
+    --pre-place flow/floorplan.py \
     --textcfg "$BUILD/$TOP.config" \
     --write "$BUILD/${TOP}_routed.json" \
     --report "$BUILD/${TOP}_report.json" \
