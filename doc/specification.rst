@@ -36,6 +36,7 @@ The parts are specified in these notes:
 - ports, registers and record formats: :doc:`interface`
 - clocks, resets and crossings: :doc:`clock_reset`
 - pins and banks: :doc:`pin_plan`
+- floorplan: :doc:`floorplan`
 - review findings: :doc:`design_review`
 
 Clocks
@@ -159,7 +160,7 @@ settle ends, fire step 0                   5.59 us         ``MUX_SETTLE + 1`` cy
 pulse at the pins (delay 0)                5.62 us         match, drive, output and I/O registers
 deepest echo at the array                  214.4 us        plus 208.8 us
 ``bb_valid`` of index 538                  215.7 us        sample ``16 x 538 + 15``, band split 13 cycles
-last beam, ``line_busy`` falls             216.1 us        48 cycles
+last beam, ``line_busy`` falls             216.4 us        89 cycles
 next command                               220.0 us        ``PRI``
 last record leaves detection               233.7 us        32 cycles, then 4 records of 520 bytes
 last byte taken by the bridge              about 251 us    2,080 bytes at one a ``clk_usb`` cycle

@@ -31,6 +31,26 @@ SPECIAL = {
 }
 
 
+# Logic tiles take the colour of the unit that owns most of their cells.
+UNITS = [
+    ("beams.unit[", (235, 235, 235)),
+    ("bands.", (110, 190, 110)),
+    ("beams.delays", (90, 200, 220)),
+    ("beams.", (230, 200, 90)),
+    ("adc.", (90, 140, 230)),
+    ("detection.", (210, 110, 210)),
+    ("transmit.", (230, 110, 90)),
+]
+OTHER_LOGIC = (150, 150, 150)
+
+
+def unit_colour(name):
+    for prefix, colour in UNITS:
+        if name.startswith(prefix):
+            return colour
+    return OTHER_LOGIC
+
+
 def io_colour(name):
     for prefix, colour in COLOURS:
         if name.startswith(prefix):
@@ -51,7 +71,9 @@ def main(routed, picture):
         x, y = int(found.group(1)), int(found.group(2))
         kind = cell["type"]
         if kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
-            logic[(x, y)] = logic.get((x, y), 0) + 1
+            owners = logic.setdefault((x, y), {})
+            colour = unit_colour(name)
+            owners[colour] = owners.get(colour, 0) + 1
         elif kind == "TRELLIS_IO":
             marks.append((x, y, io_colour(name), 1))
         elif kind in ("IOLOGIC", "SIOLOGIC"):
@@ -70,9 +92,10 @@ def main(routed, picture):
     for y in range(1, HEIGHT - 1):
         for x in range(1, WIDTH - 1):
             block(x, y, (36, 36, 42), 2)
-    for (x, y), count in logic.items():
-        level = min(255, 110 + 18 * count)
-        block(x, y, (level, level, level), 1)
+    for (x, y), owners in logic.items():
+        colour = max(owners, key=owners.get)
+        share = min(1.0, 0.45 + 0.04 * sum(owners.values()))
+        block(x, y, tuple(int(v * share) for v in colour), 1)
     for x, y, colour, inset in marks:
         block(x, y, colour, inset)
 

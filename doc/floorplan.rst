@@ -1,0 +1,67 @@
+Floorplan
+=========
+
+The LFE5U-85F holds its multipliers and block RAMs in fixed rows, and the 32
+channel units need two of each. We confine every channel unit to the part of
+the die that holds its own multipliers and block RAMs, and leave the rest of
+the image to the placer. ``flow/floorplan.py`` creates the regions before
+placement (nextpnr-ecp5 ``--pre-place``), and ``FLOORPLAN=none`` turns it off.
+
+Die
+---
+
+Logic tiles span X = 2 to 124 and Y = 2 to 93. The multiplier rows are at
+Y = 10, 34 and 58 and the block RAM rows at Y = 22, 46, 70 and 82. Both repeat
+in column groups nine tiles wide, each with four MULT18X18D in every multiplier
+row and four DP16KD in every block RAM row. Groups 0 to 6 start at X = 2 + 9g
+and groups 7 to 12 at X = 67 + 9(g - 7), with two columns without hard blocks
+between them.
+
+We split the rows into three tiers with one multiplier row and one block RAM
+row each:
+
+====  =========  ================  ===============
+Tier  Rows       Multiplier row    Block RAM row
+====  =========  ================  ===============
+0     2 to 27    10                22
+1     28 to 51   34                46
+2     52 to 75   58                70
+====  =========  ================  ===============
+
+Rows 76 to 93, with block RAM row 82, belong to no tier.
+
+Channel units
+-------------
+
+Channel ``c`` belongs to triple ``c / 3`` and sits in tier ``c mod 3`` of the
+column group of its triple. Triples 0 to 10 take groups 0 to 5 and 8 to 12, so
+groups 6 and 7 in the middle of the die stay free for the scheduler, the delay
+unit, the adder trees and detection. A region is the column group widened by
+one column on each side and the tier widened by two rows above and below, so
+neighbouring regions overlap slightly. Every region holds four multipliers and
+four block RAMs of its tier, of which the unit uses two of each.
+
+A channel unit needs about 610 flip-flops and 530 LUT positions, so it fills
+about 40% of its region. The other cells of the image may also be placed inside
+a region. The packer splits long carry chains with cells of its own. Those
+cells take the region of the chain they belong to.
+
+Everything else (receive, band split, delay unit, adder trees, detection,
+transmit, bridge and registers) is not constrained. Its placement follows its
+I/O pins and its multipliers and block RAMs.
+
+Why
+---
+
+Without a floorplan the static placer spreads the image evenly over the die,
+and every channel unit ended up spread across most of its width (a standard
+deviation of 30 to 40 columns per unit). Router2 then stalled near 20,000
+overused wires. With each triple of channels confined to a whole column group
+over the full height, the units stayed narrow but spread over 40 rows, and the
+overuse stopped near 7,500 wires. With the unit confined to one tier as well,
+router2 finished. The runs are recorded in ``runs/full-pnr``.
+
+Constraining the band split lanes to the tiers of their channels as well made
+the static placer diverge (the flip-flop overlap rose from 26% to 34% over 2,000
+iterations), and the heap placer could not legalize the image with regions, so
+the lanes are left free.
