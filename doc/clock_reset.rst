@@ -137,11 +137,12 @@ ends when both have happened, and from then on a memory PLL loss resets the
 clock later, so a domain whose clock does not run stays in reset.
 
 ``rst_core_processing`` clears about 20,000 flip-flops spread over the whole
-die. Its synchronizer drives a DCCA, so the reset reaches them on a global line
-instead of taking general routing from every tile. The release still comes from
-the synchronizer's last register, and the global line adds a nearly equal
-delay on the way to every flip-flop. nextpnr does not time the release against
-``clk_core`` (recovery and removal), so that margin is not reported.
+die, and ``rst_tx`` clears the pulser registers on the top and left edges. Each
+synchronizer drives a DCCA, so these two resets reach their flip-flops on
+global lines instead of taking general routing from every tile. The release
+still comes from the synchronizer's last register. nextpnr times it against
+the domain's clock like any other path, with one delay for every sink of the
+global line.
 
 The pulser drives are cleared in every reset, because their I/O registers take
 ``rst_tx`` on their asynchronous clear. During configuration the I/O registers

@@ -95,11 +95,16 @@ module reset_control #(
 
     reset_sync processing_reset (.clk(clk_core),         .rst_in(system_hold | request_core), .rst_out(processing_hold));
 
-    // The processing reset reaches about 20,000 flip-flops across the die, so it is driven
-    // onto a global line rather than through the general routing.
+    // The processing reset reaches about 20,000 flip-flops across the die and the transmit
+    // reset reaches pulser registers on two edges, so both are driven onto global lines rather
+    // than through the general routing.
     DCCA processing_reset_buffer (.CLKI(processing_hold), .CE(1'b1), .CLKO(rst_core_processing));
 
-    reset_sync tx_reset         (.clk(clk_tx),           .rst_in(system_hold | request_tx),   .rst_out(rst_tx));
+    logic tx_hold;
+
+    reset_sync tx_reset         (.clk(clk_tx),           .rst_in(system_hold | request_tx),   .rst_out(tx_hold));
+
+    DCCA tx_reset_buffer (.CLKI(tx_hold), .CE(1'b1), .CLKO(rst_tx));
     reset_sync usb_reset        (.clk(clk_usb),          .rst_in(rst_watchdog),               .rst_out(rst_usb));
 
     logic hram_hold;
