@@ -6,7 +6,7 @@ second harmonic and decimates the 128 real mixer products by 16 with CIC
 filters of order 4. The arithmetic is fixed by *Datapath arithmetic*, section
 *Band split*. This note describes how the RTL (``rtl/bandsplit``) maps it onto
 43 multipliers, about 13,300 LUTs (3,612 of them in 903 distributed RAMs) and
-20,911 flip-flops.
+22,431 flip-flops.
 
 A sample arrives once every three ``clk_core`` cycles, so every multiplier
 computes three products per sample in three consecutive cycles (slots). We
@@ -16,7 +16,8 @@ the same way, one adder per integrator and comb stage. The integrator state of
 the three filters rotates through registers, and the comb delays sit in small
 distributed RAMs addressed by the slot. The top level (``band_split``) holds
 the input registers, the oscillator, the slot sequence, the lane control and
-the output strobe.
+the output strobe. Four consecutive lanes form a group, which keeps its own
+copies of the samples, the coefficients and the lane control.
 
 Ports
 -----
@@ -78,11 +79,11 @@ Lanes 0 to 41 use ``q = 0`` to ``10``. Lane 42 computes the harmonic I and Q
 products of channel 31 and leaves slot 2 idle, so it carries only two filters.
 
 Every lane of one class ``r`` needs the same coefficient in a given slot. The
-top level computes four coefficients per cycle, one per class, and each
-coefficient register drives the multipliers of its 11 lanes directly. Lanes of
+top level computes four coefficients per cycle, one per class. Lanes of
 classes 0 and 3 multiply one channel in all three slots. Lanes of classes 1
 and 2 switch between two channels with a 12-bit two-way multiplexer ahead of
-the multiplier. Lane 42 needs none, so 21 lanes have one.
+the multiplier. Lane 42 needs none, so 21 lanes have one. Its select is a
+register of the lane, low in slot 0, which always takes the first channel.
 
 Every product goes through ``dsp_mult`` with 12-bit operands. The full
 synthesis defines ``ECP5_DSP``, so the operands and the product are held in the
@@ -93,6 +94,13 @@ are used.
 Pipeline and latency
 --------------------
 
+The lanes sit beside their multipliers, which are spread over the whole die, so
+every signal from the top level to a lane is a long route. Such a route starts
+and ends in a register and crosses at most once per cycle. Group ``g`` holds
+lanes ``4g`` to ``4g + 3``, which multiply channels ``3g`` to ``3g + 2`` and
+nothing else. It copies these three samples and the four class coefficients in
+every cycle, without an enable, and the lanes read only the group copies.
+
 Cycles are counted from the cycle in which ``sample_valid`` is high, for slot
 ``s`` of the sample.
 
@@ -100,28 +108,55 @@ Cycles are counted from the cycle in which ``sample_valid`` is high, for slot
 Cycle      Contents
 =========  ==================================================================
 1 to 3     input registers (``samples`` and the oscillator phase)
-1 + s      class coefficient and multiplexer output at the multiplier
-2 + s      multiplier input registers
-3 + s      multiplier product, added by the integrators
-4 + s      integrator state, comb 1 step
-5 + s      comb 1 result, comb 2 step
-6 + s      comb 2 result, comb 3 step
-7 + s      comb 3 result, comb 4 step
-8 + s      comb 4 result, waiting
+1 + s      class coefficient
+2 to 4     group copies of the samples
+2 + s      group copy of the coefficient, multiplexer output at the multiplier
+3 + s      multiplier input registers
+4 + s      multiplier product, added by the integrators
+5 + s      integrator state, comb 1 step
+6 + s      comb 1 result, comb 2 step
+7 + s      comb 2 result, comb 3 step
+8 + s      comb 3 result, comb 4 step
+9 + s      comb 4 result, waiting
 13         outputs and ``bb_valid``
 =========  ==================================================================
 
 The input registers load only with ``sample_valid`` and hold the sample for the
-three slots, so the lanes keep no copy of it. The multiplexer and the
-coefficient registers feed the multiplier input registers directly, and the
-integrators add the product straight from the multiplier output register.
+three slots. The group copies follow them a cycle later, so they hold the
+sample in cycles 2 to 4. The multiplexer reads the group copies and the
+coefficient comes from the group copy directly, so the only logic between a
+register and a multiplier input register is the multiplexer inside the lane.
+The integrators add the product straight from the multiplier output register.
 
-The last result of a sample with ``m mod 16 = 15`` is ready in cycle 10. The
-outputs are published in cycle 13, which is the latency of the earlier
-pipeline and the one the unit testbench checks. This costs nothing, because the
-three waiting registers of a lane hold their results until the next decimation
-step, 48 cycles later. The outputs then hold until the next ``bb_valid``. The
-unit boundary allows 24 cycles.
+The last result of a sample with ``m mod 16 = 15`` is ready in cycle 11. The
+outputs are published in cycle 13, which is the latency that the unit
+testbench checks. This costs nothing, because the three waiting registers of a
+lane hold their results until the next decimation step, 48 cycles later. The
+outputs then hold until the next ``bb_valid``. The unit boundary allows 24
+cycles.
+
+Lane control
+------------
+
+Every lane registers its own copy of each control it uses, and every group
+registers one copy for its lanes. The top level computes the controls two
+cycles ahead, so a control crosses the die from the top level to a group copy
+and reaches the lane copy next to it one cycle later. The copies are marked
+``keep``, so synthesis does not merge them.
+
+====================  ====  ======================================================
+Control               Bits  Use in the lane
+====================  ====  ======================================================
+integrate             1     integrator enable, slots 0 to 2 (0 and 1 in lane 42)
+second channel        1     multiplexer select, the 21 lanes with a multiplexer
+comb address          8     delay RAM word of each comb stage
+comb step             4     enable of the comb pipeline and waiting registers
+comb write            4     write strobe of the delay RAMs of each stage
+publish               1     load of the output registers in cycle 12
+====================  ====  ======================================================
+
+The output strobe ``bb_valid`` and ``bb_index`` load at the top level in the
+same cycle as the output registers of the lanes.
 
 CIC filters
 -----------
@@ -167,12 +202,14 @@ delay RAMs have no reset, so the top level clears them with a write sweep:
 
 - The comb write strobes of all four stages are on in reset and in the first
   three cycles after the release, while the lane addresses step through words
-  0, 1 and 2.
+  0, 1 and 2. The lane copies give the first of these cycles, and the reset
+  values of the group copies (write on, word 1) and of the top-level controls
+  (write on, word 2) the second and third.
 - The RAMs write the comb 1 input (the newest ``i4`` entry) and the comb
   pipeline registers, which are all zero during the sweep.
 - A sample taken in the first cycle after the release is its own cycle 0. It
-  changes the integrators at the end of its cycle 3 and reaches comb 1 in its
-  cycle 4, while the last sweep write is at the end of its cycle 2.
+  changes the integrators at the end of its cycle 4 and reaches comb 1 in its
+  cycle 5, while the last sweep write is at the end of its cycle 2.
 
 The sweep needs no minimum reset length. Every integrator and comb therefore
 starts at zero after a reset, as the datapath note requires, also after a reset
@@ -182,8 +219,9 @@ from the model, and the unit testbench fails on them.
 A sample that is in the pipeline when the reset is asserted is lost, and a
 ``bb_valid`` that was due is not given. Samples offered during the reset are
 ignored. A sample offered in the first cycle after the release is processed
-normally. The input, coefficient and waiting registers are not reset, because
-the control marks their contents as invalid until they are loaded again.
+normally. The input, coefficient and waiting registers and the group copies of the
+samples and coefficients are not reset, because the control marks their
+contents as invalid until they are loaded again.
 
 Resources and timing
 --------------------
@@ -191,57 +229,64 @@ Resources and timing
 The unit was synthesized alone with ``ECP5_DSP`` and ``synth_ecp5 -nowidelut``
 and placed and routed out of context with nextpnr-ecp5 (85k, CABGA381, speed 8,
 static placer) at 160 MHz. The first column is the previous version of the
-unit with the same flow.
+unit, in which the top level drove the lanes directly, with the same flow.
 
 =================================  ==========  ==========
 Resource                           Previous    Now
 =================================  ==========  ==========
-LUT4 (logic)                       643         360
+LUT4 (logic)                       360         348
 CCU2C                              3,956       3,956
-TRELLIS_DPR16X4                    0           903
-flip-flops                         32,876      20,911
-TRELLIS_COMB after packing         9,933       15,068
-TRELLIS_RAMW after packing         0           903
+TRELLIS_DPR16X4                    903         903
+flip-flops                         20,911      22,431
+TRELLIS_COMB after packing         15,068      15,056
+TRELLIS_RAMW after packing         903         903
 MULT18X18D                         43          43
 =================================  ==========  ==========
 
 A TRELLIS_DPR16X4 takes four LUT positions in RAM mode and a write port in the
 third slice of its PFU, whose two LUT positions are then lost. nextpnr counts
-six positions per RAM, so the 903 RAMs account for 5,418 of the 15,068. Counted
+six positions per RAM, so the 903 RAMs account for 5,418 of the 15,056. Counted
 as four LUTs each, the unit uses about 13,300 LUTs against the estimate of
-14,000. Without ``ECP5_DSP`` the previous version had 34,467 flip-flops, 1,591
-of them around the multipliers.
+14,000.
 
 =================================  ==========  ==========
 Flip-flops                         Previous    Now
 =================================  ==========  ==========
 integrator state                   13,184      13,184
-comb delays                        9,984       0
 comb pipeline registers            2,451       2,451
-waiting results                    1,462       2,193
+waiting results                    2,193       2,193
 output registers                   2,176       2,176
-sample, operand and product        2,359       0
-lane control copies                752         387
-top level                          508         520
+group copies of the samples        0           384
+group copies of the coefficients   0           516
+group copies of the control        0           220
+lane control copies                387         795
+top level                          520         512
 =================================  ==========  ==========
 
-The lane control copies are the integrator enable and the four comb addresses
-of each lane. With the integrator enable and the comb addresses shared by all
-lanes, the read address of the delay RAMs fanned out to every lane and the unit
-reached 149.4 MHz (seed 1).
+The group copies add 1,120 flip-flops and the lane copies 408, 1,520 in all
+(7 percent of the unit). The coefficients are copied as 12-bit values. A copy
+of the 4-bit table address with the table in each lane would need 176
+flip-flops, but synthesis moves such an address register behind the table and
+then merges the registers of all lanes of one class, which undoes the copy.
 
 =======  ==========  ==========  ===============================================
 Seed     Previous    Now         Critical path now
 =======  ==========  ==========  ===============================================
-1        238.0 MHz   207.1 MHz   slot select, multiplexer, multiplier input
-2        258.4 MHz   212.4 MHz   same
-3        275.7 MHz   219.8 MHz   same
+1        207.1 MHz   254.5 MHz   slot sequence to a class coefficient register
+2        212.4 MHz   235.4 MHz   group sample, multiplexer, multiplier input
+3        219.8 MHz   252.0 MHz   comb 2 address, delay RAM read, subtractor
 =======  ==========  ==========  ===============================================
 
-The critical path runs from the slot sequence through the select logic and the
-multiplexer of a two-channel lane into the multiplier input register, 4.6 to
-4.8 ns with 3.8 to 4.0 ns of it routing. The product path into the first
-integrator and the delay RAM reads of the combs are not critical.
+In the previous version the critical path ran from the slot sequence through the
+select logic and the multiplexer of a two-channel lane into the multiplier
+input register, 4.6 to 4.8 ns with 3.8 to 4.0 ns of it routing. The slot
+sequence no longer reaches the multiplexers, and every path now starts and
+ends inside the top level, inside a group or inside a lane. Out of context the
+placer packs the lanes close together, so these figures show only that the
+unit did not get slower. The routes across the die that the copies are meant
+for are seen only in a placement of the whole image, which was not run for
+this change. In seed 2 the multiplexer of lane 13 was placed beside its group
+copy and 2.7 ns of routing away from its multiplier (4.25 ns in all).
 
 Integrator state in distributed RAM
 -----------------------------------

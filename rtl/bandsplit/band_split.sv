@@ -30,6 +30,31 @@ module band_split (
         return slots;
     endfunction
 
+    function automatic int second_start(input int lane);
+        if (lane_filters(lane) > 1 && (3 * lane + 1) / 4 != (3 * lane) / 4) return 1;
+        if (lane_filters(lane) > 2 && (3 * lane + 2) / 4 != (3 * lane) / 4) return 2;
+        return 0;
+    endfunction
+
+    // Lanes 4g to 4g + 3 form group g and multiply channels 3g to 3g + 2.
+    localparam int GROUPS = (LANES + 3) / 4;
+
+    function automatic logic group_has_filters(input int group, input int filters);
+        logic found = 1'b0;
+        for (int lane = 4 * group; lane < 4 * group + 4 && lane < LANES; lane++) begin
+            if (lane_filters(lane) == filters) found = 1'b1;
+        end
+        return found;
+    endfunction
+
+    function automatic logic group_has_second(input int group, input int start);
+        logic found = 1'b0;
+        for (int lane = 4 * group; lane < 4 * group + 4 && lane < LANES; lane++) begin
+            if (second_start(lane) == start) found = 1'b1;
+        end
+        return found;
+    endfunction
+
     // OSCILLATOR TABLE
     // NSIN16[i] equals COS16[(i + 4) mod 16], so one table serves both products.
     function automatic logic signed [11:0] cos16(input logic [3:0] address);
@@ -64,8 +89,7 @@ module band_split (
 
     // INPUT REGISTERS
     // A sample is held until the next one arrives, at least three cycles later. The
-    // lanes take their operands from these registers in cycles 1 to 3 (cycle 0 is the
-    // cycle of sample_valid).
+    // groups copy it in cycles 1 to 3 (cycle 0 is the cycle of sample_valid).
     logic [32*12-1:0] input_samples;
     logic [3:0]       input_phase;
 
@@ -80,7 +104,7 @@ module band_split (
     // Bit c of sample_delay is high c + 1 cycles after the sample, and bit c of
     // block_delay only for the sample with m mod 16 = 15.
     logic [2:0]  sample_delay;
-    logic [10:0] block_delay;
+    logic [11:0] block_delay;
     logic [27:0] block_held;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
@@ -90,7 +114,7 @@ module band_split (
             block_held   <= '0;
         end else begin
             sample_delay <= {sample_delay[1:0], sample_valid};
-            block_delay  <= {block_delay[9:0], sample_valid && sample_index[3:0] == 4'd15};
+            block_delay  <= {block_delay[10:0], sample_valid && sample_index[3:0] == 4'd15};
             if (sample_valid && sample_index[3:0] == 4'd15) block_held <= sample_index[31:4];
         end
     end
@@ -98,9 +122,9 @@ module band_split (
     // COEFFICIENTS
     // Lanes of one class (lane mod 4) share the product kind of each slot. The
     // registers hold the coefficient of slot s in cycle 1 + s.
-    logic signed [11:0] coefficient [4];
-    logic [1:0]         coefficient_slot;
-    logic [3:0]         coefficient_phase;
+    logic [3:0][11:0] coefficient;  // by class
+    logic [1:0] coefficient_slot;
+    logic [3:0] coefficient_phase;
 
     always_comb begin
         coefficient_slot  = 2'd2;
@@ -120,77 +144,167 @@ module band_split (
     end
 
     // LANE CONTROL
-    // The product of slot s reaches the integrators in cycle 3 + s and comb stage k
-    // in cycle 3 + k + s. Each lane registers the integrator enable and the comb
-    // addresses once more, so these early copies lead by a cycle.
-    logic        integrate_early, integrate_pair_early;
-    logic [1:0]  comb_address_early [1:4];
-    logic [4:1]  comb_step, comb_write;
-    logic        publish;
-    logic [1:0]  sweep_cycle;
+    // The product of slot s reaches the integrators in cycle 4 + s and comb stage k
+    // in cycle 4 + k + s. Every control passes through a copy in each group and a
+    // copy in each lane, so these sources lead by two cycles.
+    logic        integrate_source, integrate_pair_source;
+    logic [2:1]  second_source;
+    logic [1:0]  comb_address_source [1:4];
+    logic [4:1]  comb_step_source, comb_write_source;
+    logic        publish_source;
 
-    // The comb delay RAMs have no reset. The write strobes stay on in reset and in the
-    // three cycles after it, while the lane addresses step through words 0 to 2 (the
-    // early copies hold word 1 in reset and word 2 in the first cycle after it). The
-    // integrators and comb registers still hold zero then, so every word is cleared
-    // before a sample taken in the first cycle after the reset reaches the combs.
+    // The comb delay RAMs have no reset. The write strobes of the lanes stay on in reset
+    // and in the three cycles after it, while the lane addresses step through words 0
+    // to 2. The reset values of the group copies and of these sources give the second
+    // and third of those cycles. The integrators and comb registers still hold zero
+    // then, so every word is cleared before a sample taken in the first cycle after the
+    // reset reaches the combs.
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            integrate_early      <= 1'b0;
-            integrate_pair_early <= 1'b0;
-            for (int stage = 1; stage <= 4; stage++) comb_address_early[stage] <= 2'd1;
-            comb_step            <= '0;
-            comb_write           <= '1;
-            publish              <= 1'b0;
-            sweep_cycle          <= '0;
+            integrate_source      <= 1'b0;
+            integrate_pair_source <= 1'b0;
+            second_source[1]      <= 1'b0;
+            for (int stage = 1; stage <= 4; stage++) comb_address_source[stage] <= 2'd2;
+            comb_step_source      <= '0;
+            comb_write_source     <= '1;
+            publish_source        <= 1'b0;
         end else begin
-            integrate_early      <= |sample_delay[2:0];
-            integrate_pair_early <= |sample_delay[1:0];
+            integrate_source      <= |sample_delay[2:0];
+            integrate_pair_source <= |sample_delay[1:0];
+            second_source[1]      <= sample_valid || sample_delay[0];
             for (int stage = 1; stage <= 4; stage++) begin
-                comb_address_early[stage] <= sweep_cycle == 2'd0    ? 2'd2 :
-                                             block_delay[stage + 1] ? 2'd1 :
-                                             block_delay[stage + 2] ? 2'd2 : 2'd0;
-                comb_step[stage]          <= |block_delay[stage + 3 -: 3];
-                comb_write[stage]         <= |block_delay[stage + 3 -: 3] || sweep_cycle < 2'd2;
+                comb_address_source[stage] <= block_delay[stage + 1] ? 2'd1 :
+                                              block_delay[stage + 2] ? 2'd2 : 2'd0;
+                comb_step_source[stage]    <= |block_delay[stage + 2 -: 3];
+                comb_write_source[stage]   <= |block_delay[stage + 2 -: 3];
             end
-            publish              <= block_delay[10];
-            if (sweep_cycle != 2'd3) sweep_cycle <= sweep_cycle + 2'd1;
+            publish_source        <= block_delay[8];
         end
     end
 
-    // LANES
+    assign second_source[2] = sample_delay[1];
+
+    // GROUPS AND LANES
     logic signed [16:0] baseband [LANES][3];
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-        localparam int FILTERS = lane_filters(lane);
-        localparam int FIRST   = (3 * lane) / 4;
-        localparam int SECOND  = ((3 * lane + 2) / 4 < CHANNELS) ? (3 * lane + 2) / 4 : CHANNELS - 1;
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        localparam int FIRST_CHANNEL = 3 * group;
+        localparam int CHANNEL_COUNT = (CHANNELS - FIRST_CHANNEL < 3) ? CHANNELS - FIRST_CHANNEL : 3;
 
-        logic signed [16:0] lane_baseband [FILTERS];
+        // Group copies for the lanes of the group. The keep attribute stops
+        // synthesis from merging the copies of all groups.
+        logic signed [11:0] group_sample [CHANNEL_COUNT];
+        logic [3:0][11:0]   group_coefficient;
+        logic               group_integrate, group_integrate_pair;
+        logic [2:1]         group_second;
+        logic [1:0]         group_comb_address [1:4];
+        logic [4:1]         group_comb_step, group_comb_write;
+        logic               group_publish;
 
-        band_split_lane #(
-            .FILTERS(FILTERS),
-            .SECOND_SLOTS(second_slots(lane))
-        ) unit (
-            .clk_core,
-            .rst_core,
-            .sample_first(input_samples[12 * FIRST +: 12]),
-            .sample_second(input_samples[12 * SECOND +: 12]),
-            .operand_slot(sample_delay),
-            .coefficient(coefficient[lane % 4]),
-            .integrate_early(FILTERS > 2 ? integrate_early : integrate_pair_early),
-            .comb_address_early,
-            .comb_step,
-            .comb_write,
-            .publish,
-            .baseband(lane_baseband)
-        );
+        always_ff @(posedge clk_core) begin
+            for (int channel = 0; channel < CHANNEL_COUNT; channel++) begin
+                group_sample[channel] <= input_samples[12 * (FIRST_CHANNEL + channel) +: 12];
+            end
+        end
 
-        for (genvar slot = 0; slot < 3; slot++) begin : g_slot
-            if (slot < FILTERS) begin : g_used
-                assign baseband[lane][slot] = lane_baseband[slot];
+        for (genvar class_index = 0; class_index < 4; class_index++) begin : g_coefficient
+            if (4 * group + class_index < LANES) begin : g_used
+                logic [11:0] value;
+
+                (* keep *)
+                always_ff @(posedge clk_core) value <= coefficient[class_index];
+
+                assign group_coefficient[class_index] = value;
             end else begin : g_unused
-                assign baseband[lane][slot] = '0;
+                assign group_coefficient[class_index] = '0;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) begin
+                for (int stage = 1; stage <= 4; stage++) group_comb_address[stage] <= 2'd1;
+                group_comb_step  <= '0;
+                group_comb_write <= '1;
+                group_publish    <= 1'b0;
+            end else begin
+                for (int stage = 1; stage <= 4; stage++) group_comb_address[stage] <= comb_address_source[stage];
+                group_comb_step    <= comb_step_source;
+                group_comb_write   <= comb_write_source;
+                group_publish      <= publish_source;
+            end
+        end
+
+        if (group_has_filters(group, 3)) begin : g_integrate
+            (* keep *)
+            always_ff @(posedge clk_core or posedge rst_core) begin
+                if (rst_core) group_integrate <= 1'b0;
+                else          group_integrate <= integrate_source;
+            end
+        end else begin : g_no_integrate
+            assign group_integrate = 1'b0;
+        end
+
+        if (group_has_filters(group, 2)) begin : g_integrate_pair
+            (* keep *)
+            always_ff @(posedge clk_core or posedge rst_core) begin
+                if (rst_core) group_integrate_pair <= 1'b0;
+                else          group_integrate_pair <= integrate_pair_source;
+            end
+        end else begin : g_no_integrate_pair
+            assign group_integrate_pair = 1'b0;
+        end
+
+        for (genvar start = 1; start <= 2; start++) begin : g_second
+            if (group_has_second(group, start)) begin : g_used
+                logic value;
+
+                (* keep *)
+                always_ff @(posedge clk_core or posedge rst_core) begin
+                    if (rst_core) value <= 1'b0;
+                    else          value <= second_source[start];
+                end
+
+                assign group_second[start] = value;
+            end else begin : g_unused
+                assign group_second[start] = 1'b0;
+            end
+        end
+
+        for (genvar index = 0; index < 4; index++) begin : g_lane
+            if (4 * group + index < LANES) begin : g_used
+                localparam int LANE    = 4 * group + index;
+                localparam int FILTERS = lane_filters(LANE);
+                localparam int FIRST   = (3 * LANE) / 4;
+                localparam int SECOND  = ((3 * LANE + 2) / 4 < CHANNELS) ? (3 * LANE + 2) / 4 : CHANNELS - 1;
+
+                logic signed [16:0] lane_baseband [FILTERS];
+
+                band_split_lane #(
+                    .FILTERS(FILTERS),
+                    .SECOND_SLOTS(second_slots(LANE))
+                ) unit (
+                    .clk_core,
+                    .rst_core,
+                    .sample_first(group_sample[FIRST - FIRST_CHANNEL]),
+                    .sample_second(group_sample[SECOND - FIRST_CHANNEL]),
+                    .second_early(second_start(LANE) == 2 ? group_second[2] : group_second[1]),
+                    .coefficient(group_coefficient[LANE % 4]),
+                    .integrate_early(FILTERS > 2 ? group_integrate : group_integrate_pair),
+                    .comb_address_early(group_comb_address),
+                    .comb_step_early(group_comb_step),
+                    .comb_write_early(group_comb_write),
+                    .publish_early(group_publish),
+                    .baseband(lane_baseband)
+                );
+
+                for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+                    if (slot < FILTERS) begin : g_used
+                        assign baseband[LANE][slot] = lane_baseband[slot];
+                    end else begin : g_unused
+                        assign baseband[LANE][slot] = '0;
+                    end
+                end
             end
         end
     end
@@ -208,8 +322,8 @@ module band_split (
             bb_valid <= 1'b0;
             bb_index <= '0;
         end else begin
-            bb_valid <= publish;
-            if (publish) bb_index <= block_held;
+            bb_valid <= block_delay[11];
+            if (block_delay[11]) bb_index <= block_held;
         end
     end
 

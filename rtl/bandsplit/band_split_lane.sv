@@ -8,46 +8,68 @@ module band_split_lane #(
 
     input  logic signed [11:0]        sample_first,
     input  logic signed [11:0]        sample_second,
-    input  logic [2:0]                operand_slot,       // one-hot, slot at the multiplier inputs
+    input  logic                      second_early,       // a cycle ahead, slots in SECOND_SLOTS
     input  logic signed [11:0]        coefficient,
 
     input  logic                      integrate_early,    // a cycle ahead, slots 0 to FILTERS - 1
     input  logic [1:0]                comb_address_early [1:4],
-    input  logic [4:1]                comb_step,
-    input  logic [4:1]                comb_write,         // comb steps and the sweep after a reset
-    input  logic                      publish,
+    input  logic [4:1]                comb_step_early,
+    input  logic [4:1]                comb_write_early,   // comb steps and the sweep after a reset
+    input  logic                      publish_early,
 
     output logic signed [16:0]        baseband [FILTERS]
 );
     // CONTROL
-    // Local copies keep the enable of the integrators and the RAM addresses within the
-    // lane. The keep attribute stops synthesis from merging the copies of all lanes.
+    // Every lane registers its own copy of each control, so that the routes from the
+    // group copies end in a register. The keep attribute stops synthesis from merging
+    // the copies of all lanes. The reset values continue the comb RAM sweep.
     logic       integrate;
     logic [1:0] comb_address [1:4];
+    logic [4:1] comb_step, comb_write;
+    logic       publish;
 
     (* keep *)
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            integrate <= 1'b0;
+            integrate  <= 1'b0;
             for (int stage = 1; stage <= 4; stage++) comb_address[stage] <= '0;
+            comb_step  <= '0;
+            comb_write <= '1;
+            publish    <= 1'b0;
         end else begin
-            integrate <= integrate_early;
+            integrate  <= integrate_early;
             for (int stage = 1; stage <= 4; stage++) comb_address[stage] <= comb_address_early[stage];
+            comb_step  <= comb_step_early;
+            comb_write <= comb_write_early;
+            publish    <= publish_early;
         end
     end
 
     // MIXER
+    // The select is low in slot 0, which always multiplies the first channel.
     logic signed [11:0] mixer_sample;
     logic signed [23:0] product;
 
+    if (SECOND_SLOTS[0]) begin : g_slot_check
+        $error("band_split_lane multiplies the first channel in slot 0");
+    end
+
     if (SECOND_SLOTS != '0) begin : g_select
-        assign mixer_sample = |(operand_slot & SECOND_SLOTS) ? sample_second : sample_first;
+        logic second;
+
+        (* keep *)
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) second <= 1'b0;
+            else          second <= second_early;
+        end
+
+        assign mixer_sample = second ? sample_second : sample_first;
     end else begin : g_first_only
         assign mixer_sample = sample_first;
 
         /* verilator lint_off UNUSEDSIGNAL */
         logic unused_second;
-        assign unused_second = ^{operand_slot, sample_second};
+        assign unused_second = ^{second_early, sample_second};
         /* verilator lint_on UNUSEDSIGNAL */
     end
 
