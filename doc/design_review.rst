@@ -8,6 +8,9 @@ test or run that covers it. A second reading of the plan added rows 12 to 15.
 Rows 16 to 23 come from the review of a later change, which moved the
 double-buffered delay-bus latches of the channel units into an emission buffer
 in the delay unit because the image did not fit the device by flip-flops.
+Rows 24 to 29 come from the review of the regional copies of the delay bus and
+the buffer write port, added because these nets crossed the die in one cycle
+in the first routed image.
 Status is that of the commit the README names.
 
 .. list-table::
@@ -208,3 +211,56 @@ Status is that of the commit the README names.
      - minor
      - Figures are taken from the flattened run.
      - Beamformer resource table.
+   * - 24
+     - Six identical copy registers through ``synth_ecp5`` came out as one
+       (9 flip-flops instead of 54 in a reduced case), so the copies would not
+       exist and the route would stay as long, one cycle later.
+     - major
+     - Each copy's ``always_ff`` carries ``(* keep *)``, and so does the
+       declaration of the copy's valid bits, which otherwise took the name of a
+       channel unit's load logic.
+     - Beamformer synthesis, six copies of 262 flip-flops named
+       ``distribution[k]``.
+   * - 25
+     - The delay unit's emission buffers and the scheduler's write registers
+       were spread from X = 26 to 107, so a copy between them and its units
+       saves nothing.
+     - major
+     - The floorplan keeps the scheduler and delay unit in the middle of the
+       die and each copy at the point between the middle and its units.
+     - Floorplan regions ``centre`` and ``copy0`` to ``copy5``. Place and
+       route with them not yet run.
+   * - 26
+     - Behind a copy the channel units still decode ``load`` and
+       ``begin_pixel`` before a clock enable spread over up to 23 tiles, about
+       6.4 to 9.2 ns against 8.33 ns, and synthesis shares these decodes
+       between units.
+     - medium
+     - Not fixed yet. Decoding per unit into the copy register needs a change
+       of the channel unit ports.
+     - Listed in the README known issues.
+   * - 27
+     - One phasor table per unit would exceed the requirements' total of 112
+       block RAMs. The slow table paths came from tables placed far from their
+       units, not from pairing.
+     - medium
+     - 16 tables kept, each shared by units ``c`` and ``c + 3`` of one tier,
+       and placed on that tier's block RAM row between them.
+     - Beamformer unit test, passed; floorplan regions ``table0`` to
+       ``table15``.
+   * - 28
+     - The scheduler's write registers, result counters, the line control's
+       ``frame_open`` and the delay unit's ``line_begin`` also took 10.8 to
+       13.6 ns in the routed image, which the copies do not touch.
+     - medium
+     - The scheduler and delay unit are placed in the middle of the die
+       together.
+     - Place and route not yet run.
+   * - 29
+     - The extra cycle made statements false: the buffer write is two cycles
+       after ``bb_valid``, the last read 69 cycles after ``emit``, a line ends
+       89 cycles after its last ``bb_valid``, and ``written`` now leads the
+       write by one edge.
+     - minor
+     - Beamformer note, line timing table and the scheduler comment updated.
+     - Beamformer unit test reports the 89-cycle tail, passed.

@@ -162,11 +162,11 @@ deepest echo at the array                  214.4 us        plus 208.8 us
 ``bb_valid`` of index 538                  215.7 us        sample ``16 x 538 + 15``, band split 13 cycles
 last beam, ``line_busy`` falls             216.4 us        89 cycles
 next command                               220.0 us        ``PRI``
-last record leaves detection               233.7 us        32 cycles, then 4 records of 520 bytes
+last record leaves detection               234.0 us        32 cycles, then 4 records of 520 bytes
 last byte taken by the bridge              about 251 us    2,080 bytes at one a ``clk_usb`` cycle
 =========================================  ==============  ==============================================
 
-A line at 16 cm therefore ends 3.9 us (about 10 samples) before the next
+A line at 16 cm therefore ends 3.6 us (about 9 samples) before the next
 command, less the receive latency. A line that is still busy when the period
 ends delays the next command and counts as a late line. The records of a
 transmit reach the bridge during the first 31 us of the next period, which the

@@ -2,14 +2,14 @@ Beamformer
 ==========
 
 The beamformer turns the baseband stream of the band split into one complex sum
-per beam, band and pixel. It contains the pixel scheduler, the delay unit, 32
-channel units, 16 phasor tables and two adder trees, all on ``clk_core``. Each
-channel unit holds both band buffers of its channel and two multipliers, and
-every pair of units shares one phasor table. The units run in lockstep. The
-trees add the 32 results of one beam per cycle. The arithmetic is that of
-*Datapath arithmetic*, sections *Channel buffers*, *Phase rotation and
-interpolation* and *Adder trees*. The ports are those of *Unit boundaries*,
-section *Beamformer*.
+per beam, band and pixel. It contains the pixel scheduler, the delay unit, six
+distribution copies, 32 channel units, 16 phasor tables and two adder trees,
+all on ``clk_core``. Each channel unit holds both band buffers of its channel
+and two multipliers, and every pair of units shares one phasor table. The units
+run in lockstep. The trees add the 32 results of one beam per cycle. The
+arithmetic is that of *Datapath arithmetic*, sections *Channel buffers*, *Phase
+rotation and interpolation* and *Adder trees*. The ports are those of *Unit
+boundaries*, section *Beamformer*.
 
 A pixel goes through four steps:
 
@@ -19,8 +19,9 @@ A pixel goes through four steps:
    and the previous emission is at least 48 cycles old, the scheduler asserts
    ``emit``.
 3. The delay unit puts the pixel on the delay bus, beam ``b`` of channel ``k``
-   in emission cycle ``8b + k``. Each channel unit latches its own entry of
-   each beam and processes the four beams at fixed cycles of the emission.
+   in emission cycle ``8b + k``. The bus reaches the channel units through the
+   distribution copies. Each unit latches its own entry of each beam and
+   processes the four beams at fixed cycles of the emission.
 4. The trees sum each beam and the scheduler attaches the pixel, beam,
    transmit and invalid tags.
 
@@ -34,7 +35,7 @@ Channel buffers
 Each band of a channel has one DP16KD in 512 x 36 mode with one write port and
 one read port. An entry is ``I`` sign-extended to 18 bits in ``[35:18]`` and
 ``Q`` in ``[17:0]``. All 64 buffers are written in the same cycle from the held
-``bb_fund`` and ``bb_harm`` words, one cycle after ``bb_valid``. The scheduler
+``bb_fund`` and ``bb_harm`` words, two cycles after ``bb_valid``. The scheduler
 keeps the single write address for all of them, ``(bb_index - line_base) mod
 512``, so index ``k`` of a line is at address ``k mod 512``. The base is taken
 at ``line_start``, and a ``bb_valid`` in the same cycle as ``line_start``
@@ -42,9 +43,11 @@ already uses the new base.
 
 Alongside the address the scheduler keeps ``written``, the number of outputs of
 the current line in the buffers. It restarts at zero on ``line_start`` and
-becomes ``k + 1`` on the edge that writes index ``k``, saturating at 4095. A
-pixel may read index ``N`` only while ``N < written`` and ``N`` has not been
-overwritten by index ``N + 512``.
+becomes ``k + 1`` one edge before the distribution copies write index ``k``,
+saturating at 4095. A pixel may read index ``N`` only while ``N < written`` and
+``N`` has not been overwritten by index ``N + 512``. The first read of a pixel
+comes 40 cycles after ``emit``, long after the write that ``written`` already
+counts.
 
 Only the next index of the line is written (``k = written``), or index 1 when
 index 0 passed before ``line_start``. Any other sample is dropped and sets
@@ -53,10 +56,10 @@ arrived. The band split produces consecutive indices, so this only catches a
 sample held across a reset of the core. On a late line (fault bit 1) every
 sample is taken, as before, and the line is marked invalid.
 
-The reads of one pixel end 68 cycles after ``emit``, so at most two writes land
-between the emission and its last read. A write goes to an address that the pixel does not read unless
-the overwrite check below fails. The buffers are therefore marked
-``no_rw_check`` so that synthesis adds no collision logic.
+The reads of one pixel end 69 cycles after ``emit``, so at most two writes land
+between the emission and its last read. A write goes to an address that the
+pixel does not read unless the overwrite check below fails. The buffers are
+therefore marked ``no_rw_check`` so that synthesis adds no collision logic.
 
 Depth margin
 ~~~~~~~~~~~~
@@ -69,7 +72,9 @@ the pixel in progress reads must be present, which are indices
 A pixel is emitted at a count ``written = need_index + 1 + lag``, where ``lag``
 is the number of samples the scheduler trails the data. The two writes that can
 arrive during its reads overwrite indices ``written - 512`` and ``written -
-511``, so ``least_index`` survives when::
+511`` at most. When the write of index ``written - 1`` is still in the copies
+at the emission, the two writes overwrite ``written - 513`` and ``written -
+512`` instead. In either case ``least_index`` survives when::
 
     lag + (need_index - least_index) <= 509
 
@@ -94,19 +99,63 @@ on element or line tables that spread one pixel's delays that far.
 Delay bus
 ---------
 
-The bus carries, for each beam, the fields of *Unit boundaries*, section
-*Delay bus*, with its own ``valid`` and ``channel``. The delay unit reads the
-four beams from separate emission buffers, beam ``b`` starting ``8b`` cycles
-after beam 0, so beam ``b`` of channel ``k`` is on the bus in emission cycle
-``8b + k``. Cycle 0 is three cycles after ``emit``. An emission lasts 56
-cycles and emissions start at least 48 cycles apart, so the last beams of one
-pixel share the bus with the first beams of the next. That is why each beam
-has its own ``valid`` and ``channel`` rather than one count for the whole bus.
+The bus carries, for each beam, the fields of *Unit boundaries*, section *Delay
+bus*, with its own ``valid`` and ``channel``. The delay unit reads the four
+beams from separate emission buffers, beam ``b`` starting ``8b`` cycles after
+beam 0, so beam ``b`` of channel ``k`` is on the bus in emission cycle ``8b +
+k``. Cycle 0 is three cycles after ``emit`` at the delay unit and four at the
+channel units, behind the distribution copies. Emission cycles below are
+counted at the channel units. An emission lasts 56 cycles and emissions start
+at least 48 cycles apart, so the last beams of one pixel share the bus with the
+first beams of the next. That is why each beam has its own ``valid`` and
+``channel`` rather than one count for the whole bus.
 
 The bus carries the phase and not the phasor. The harmonic phase is
 ``(2 phi_f) mod 256``, which is the low seven bits of ``phi_f`` shifted by one,
 because ``2D mod 256 = 2 (D mod 256) mod 256``. A bus entry is 57 bits per
 beam, against 121 bits with both phasors.
+
+Distribution copies
+-------------------
+
+The delay bus and the buffer write port (``write_enable`` and
+``write_address``) reach the channel units through six copies, one for each
+tier and half of the die. Channel ``c`` is in tier ``c mod 3``, and the left
+half holds channels 0 to 17 (triples 0 to 5) and the right half channels 18 to
+31 (triples 6 to 10). Copy ``2 x tier + half`` feeds the units of its tier and
+half, with half 0 on the left:
+
+====  =====  =============================
+Copy  Tier   Channels
+====  =====  =============================
+0     0      0, 3, 6, 9, 12, 15
+1     0      18, 21, 24, 27, 30
+2     1      1, 4, 7, 10, 13, 16
+3     1      19, 22, 25, 28, 31
+4     2      2, 5, 8, 11, 14, 17
+5     2      20, 23, 26, 29
+====  =====  =============================
+
+A copy is one register stage of the whole bus (252 bits) and of the write port
+(10 bits). Its ``bus_valid`` and ``write_enable`` are cleared by ``rst_core``,
+and the other bits are not reset. The copies are placed by name
+(``distribution[k]``) between the centre of the die and their units, so each
+route from the delay unit and the scheduler to the units is cut in two, and
+each copy drives only the five or six units of its own tier and half.
+
+Every unit sees the bus and its buffer writes one cycle later than the delay
+unit and the scheduler issue them. The copies delay all units alike, so the
+units stay in lockstep and the schedule below is unchanged. ``bb_fund`` and
+``bb_harm`` do not pass through the copies. They hold from ``bb_valid`` until
+the next ``bb_valid``, at least 48 cycles later, so they are still valid for
+the write two cycles after ``bb_valid``.
+
+The six copies have the same inputs, and synthesis merges such registers into
+one. Each copy's ``always_ff`` blocks therefore carry the ``keep`` attribute,
+because on the signal declaration it does not stop the merge. The ``bus_valid``
+bits of a copy also carry ``keep`` on their declaration. Without it synthesis
+drops the name of their nets, the flip-flops are named after the load logic of
+one unit, and the floorplan, which finds the copies by name, misses them.
 
 Channel unit
 ------------
@@ -223,13 +272,19 @@ the next load).
 Phasor tables
 ~~~~~~~~~~~~~
 
-``COS256`` is one 256 x 18 ROM in a DP16KD for each pair of units, port A for
-the even unit and port B for the odd one. ``SIN256[i] = COS256[(i - 64) mod
-256]`` holds for every entry, which ``scripts/generate_phasor_table.py`` checks
-when it writes ``rtl/beam/phasor_table.sv``. Each unit reads its port every
-second cycle: the cosine and then the sine of the fundamental, then of the
-harmonic (``phi_h = 2 phi_f mod 256``). The sine address is the phase with 1
-subtracted from its two top bits.
+``COS256`` is one 256 x 18 ROM in a DP16KD for each pair of units. The two
+units of a pair sit in the same tier and in neighbouring column groups, so
+table ``p`` below 15 serves channels ``c`` and ``c + 3`` with ``c = 6 (p div 3)
++ (p mod 3)``, that is 0 and 3, 1 and 4, 2 and 5, 6 and 9, up to 26 and 29.
+Table 15 serves channels 30 and 31, which are in different tiers. Port A of
+``phasor_table`` serves the lower channel and port B the higher one, and
+synthesis may map either of them to either port of the DP16KD. ``SIN256[i] =
+COS256[(i - 64) mod 256]`` holds for every entry, which
+``scripts/generate_phasor_table.py`` checks when it writes
+``rtl/beam/phasor_table.sv``. Each unit reads its port every second cycle: the
+cosine and then the sine of the fundamental, then of the harmonic (``phi_h = 2
+phi_f mod 256``). The sine address is the phase with 1 subtracted from its two
+top bits.
 
 Pixel scheduler
 ---------------
@@ -292,8 +347,8 @@ Line timing
 -----------
 
 From ``emit`` in cycle ``G``, beam ``b`` leaves on ``bf_valid`` in cycle ``G +
-62 + 8b``. When a pixel waits for data, ``emit`` comes two cycles after the
-``bb_valid`` of index ``need_index``, so its last beam leaves 88 cycles (0.73
+63 + 8b``. When a pixel waits for data, ``emit`` comes two cycles after the
+``bb_valid`` of index ``need_index``, so its last beam leaves 89 cycles (0.742
 us) after that ``bb_valid``.
 
 The delay unit finishes a pixel 75 cycles after its job starts and starts a
@@ -301,7 +356,7 @@ job every 44 cycles at most, so from pixel 1 of a line the slots fill faster
 than the scheduler empties them. Pixel 0 is ready 76 cycles after
 ``line_start``. At 16 cm a line needs about 520 samples (207.8 us of two-way
 time and the filter lag). The last of them reaches the buffers about 208.5 us
-after time zero of the line and the last beam leaves 0.73 us later, inside the
+after time zero of the line and the last beam leaves 0.742 us later, inside the
 220 us transmit period. The 512 pixels take 204.8 us at 48 cycles each, less
 than the 208 us over which their samples arrive, so the line is paced by the
 data.
@@ -332,17 +387,22 @@ thirty-second of the 32 units. No DPR16X4 is used.
 ===============================  ======  =====  ======  ===  ===
 Block                            LUT4    CCU2C  FF      EBR  DSP
 ===============================  ======  =====  ======  ===  ===
-Channel unit                     416     44     609     2.5  2
-Adder trees (both bands)         0       1,272  2,460   0    0
-Delay unit                       1,623   1,128  5,874   15   12
-Beamformer                       15,269  3,886  27,985  95   76
+Channel unit                     420     44     609     2.5  2
+Distribution copies (all six)    0       0      1,572   0    0
+Adder trees (both bands)         5       1,272  2,469   0    0
+Delay unit                       1,688   1,128  5,894   15   12
+Beamformer                       15,365  3,886  29,557  95   76
 ===============================  ======  =====  ======  ===  ===
 
-About 300 LUT4 of the scheduler and result tags carry no block name and are
-counted only in the total. The channel unit synthesized alone gives 423 LUT4,
-44 CCU2C, 609 FF, no PFUMX, 2 DP16KD and 2 MULT18X18D. Its row above is the
-earlier per-unit count moved by the change measured on the unit alone, and the
-beamformer total was synthesized again after that change.
+About 180 LUT4 of the scheduler and result tags carry no block name and are
+counted only in the total. CCU2C cells take the names of their outputs, so they
+are counted by source file. The channel unit synthesized alone gives 423 LUT4,
+44 CCU2C, 609 FF, no PFUMX, 2 DP16KD and 2 MULT18X18D.
+
+Each of the six copies keeps all of its 262 flip-flops under its own name
+(``distribution[k]``). Without the copies the same synthesis gave 15,269 LUT4,
+3,886 CCU2C, 27,985 FF, 95 DP16KD and 76 MULT18X18D. The FF count rises by
+exactly the 1,572 of the copies and the LUT4 count by 96.
 
 The channel unit had 388 LUT4, 60 CCU2C and 689 FF before the schedule above.
 Reordering multiplier 1 to pair the terms of each output, which removes a
@@ -392,17 +452,19 @@ stopped.
 
 The whole beamformer (static placer, seed 1) placed with an estimated 96.5 MHz
 before routing, with a spread of negative slack down to -4.1 ns at 160 MHz.
-Its routed figure and critical path are not yet recorded here. The delay bus
-reaches all 32 units from one set of registers, and is the first place to look
-if the routed run confirms a shortfall.
+Its routed figure and critical path are not yet recorded here. In that run the
+delay bus reached all 32 units from one set of registers. It now reaches them
+through the distribution copies, which have not been through a routed run of
+the beamformer alone.
 
 Reset
 -----
 
 ``rst_core`` clears the scheduler (no line, ``line_busy`` low, ``written``
 zero, no pixel pending, fault flags clear), the delay unit's slots, jobs and
-emission, the processing sequencers of the channel units and the valid
-pipelines of the trees, so ``bf_valid`` is low throughout reset and after it.
+emission, the valid and write enable of the distribution copies, the
+processing sequencers of the channel units and the valid pipelines of the
+trees, so ``bf_valid`` is low throughout reset and after it.
 Buffer contents, latches and the datapath registers are not reset. No stale
 sample is ever read, because a pixel reads only indices below ``written``,
 which restarts with each line.

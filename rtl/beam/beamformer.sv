@@ -110,6 +110,64 @@ module beamformer (
         .bus_weight_h  (bus_weight_h)
     );
 
+    // DISTRIBUTION
+    // Copy 2 * tier + half of the delay bus and the buffer write port, where channel c is in tier
+    // c % 3 and the right half holds channels 18 to 31. The keep attribute stops synthesis from
+    // merging the six copies back into one.
+    localparam int COPIES = 6;
+
+    logic [3:0]  copy_valid [COPIES];
+    logic [19:0] copy_channel [COPIES];
+    logic [35:0] copy_index [COPIES];
+    logic [31:0] copy_frac [COPIES], copy_phase [COPIES];
+    logic [63:0] copy_weight_f [COPIES], copy_weight_h [COPIES];
+    logic        copy_write [COPIES];
+    logic [8:0]  copy_address [COPIES];
+
+    for (genvar copy = 0; copy < COPIES; copy++) begin : distribution
+        // Without keep here synthesis drops the name of these four nets, and the floorplan would
+        // miss their flip-flops.
+        (* keep *) logic [3:0] valid;
+        logic [19:0] channel;
+        logic [35:0] index;
+        logic [31:0] frac, phase;
+        logic [63:0] weight_f, weight_h;
+        logic        write;
+        logic [8:0]  address;
+
+        (* keep *)
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) begin
+                valid <= '0;
+                write <= 1'b0;
+            end else begin
+                valid <= bus_valid;
+                write <= write_enable;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk_core) begin
+            channel  <= bus_channel;
+            index    <= bus_index;
+            frac     <= bus_frac;
+            phase    <= bus_phase;
+            weight_f <= bus_weight_f;
+            weight_h <= bus_weight_h;
+            address  <= write_address;
+        end
+
+        assign copy_valid[copy]    = valid;
+        assign copy_channel[copy]  = channel;
+        assign copy_index[copy]    = index;
+        assign copy_frac[copy]     = frac;
+        assign copy_phase[copy]    = phase;
+        assign copy_weight_f[copy] = weight_f;
+        assign copy_weight_h[copy] = weight_h;
+        assign copy_write[copy]    = write;
+        assign copy_address[copy]  = address;
+    end
+
     // CHANNEL UNITS
     logic [CHANNELS-1:0]    unit_valid;
     logic [CHANNELS*18-1:0] fund_i, fund_q, harm_i, harm_q;
@@ -117,20 +175,22 @@ module beamformer (
     logic [CHANNELS*18-1:0] phasor_cosine;
 
     for (genvar channel = 0; channel < CHANNELS; channel++) begin : unit
+        localparam int COPY = 2 * (channel % 3) + (channel >= 18 ? 1 : 0);
+
         channel_unit #(.CHANNEL(channel)) channel_unit (
             .clk           (clk_core),
             .rst           (rst_core),
-            .write_enable  (write_enable),
-            .write_address (write_address),
+            .write_enable  (copy_write[COPY]),
+            .write_address (copy_address[COPY]),
             .write_fund    (bb_fund[34*channel +: 34]),
             .write_harm    (bb_harm[34*channel +: 34]),
-            .bus_valid     (bus_valid),
-            .bus_channel   (bus_channel),
-            .bus_index     (bus_index),
-            .bus_frac      (bus_frac),
-            .bus_phase     (bus_phase),
-            .bus_weight_f  (bus_weight_f),
-            .bus_weight_h  (bus_weight_h),
+            .bus_valid     (copy_valid[COPY]),
+            .bus_channel   (copy_channel[COPY]),
+            .bus_index     (copy_index[COPY]),
+            .bus_frac      (copy_frac[COPY]),
+            .bus_phase     (copy_phase[COPY]),
+            .bus_weight_f  (copy_weight_f[COPY]),
+            .bus_weight_h  (copy_weight_h[COPY]),
             .table_address (phasor_address[8*channel +: 8]),
             .table_cosine  (phasor_cosine[18*channel +: 18]),
             .out_valid     (unit_valid[channel]),
@@ -142,14 +202,19 @@ module beamformer (
     end
 
     // PHASOR TABLES
-    // One block RAM per pair of units, port A for the even unit and port B for the odd one.
+    // Both units of a table share a tier and lie in neighbouring column groups. Table p < 15
+    // serves channels c and c + 3 with c = 6 (p / 3) + p % 3, and table 15 serves channels 30
+    // and 31. Port A takes the lower channel.
     for (genvar pair = 0; pair < CHANNELS / 2; pair++) begin : phasor
+        localparam int LOWER = pair < 15 ? 6 * (pair / 3) + pair % 3 : 30;
+        localparam int UPPER = pair < 15 ? LOWER + 3 : 31;
+
         phasor_table table_pair (
             .clk       (clk_core),
-            .address_a (phasor_address[16*pair +: 8]),
-            .cosine_a  (phasor_cosine[36*pair +: 18]),
-            .address_b (phasor_address[16*pair + 8 +: 8]),
-            .cosine_b  (phasor_cosine[36*pair + 18 +: 18])
+            .address_a (phasor_address[8*LOWER +: 8]),
+            .cosine_a  (phasor_cosine[18*LOWER +: 18]),
+            .address_b (phasor_address[8*UPPER +: 8]),
+            .cosine_b  (phasor_cosine[18*UPPER +: 18])
         );
     end
 

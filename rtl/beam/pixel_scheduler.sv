@@ -65,7 +65,8 @@ module pixel_scheduler #(
 
     // WRITE COUNTER
     // The write address counts baseband outputs from line_base, and written is the number of
-    // outputs of the line now in the buffers. It is updated on the edge that writes the buffers.
+    // outputs of the line taken for the buffers. It is updated one edge before the distribution
+    // copies write them.
     // Only the next index of the line is written, or index 1 when index 0 passed before line_start.
     // A sample out of that order (one held across a reset of the core, say) would otherwise
     // move written past samples that never arrived, so it is dropped and flagged. Every index is
