@@ -216,9 +216,9 @@ Status is that of the commit the README names.
        (9 flip-flops instead of 54 in a reduced case), so the copies would not
        exist and the route would stay as long, one cycle later.
      - major
-     - Each copy's ``always_ff`` carries ``(* keep *)``, and so does the
-       declaration of the copy's valid bits, which otherwise took the name of a
-       channel unit's load logic.
+     - Each copy's ``always_ff`` carries ``(* keep *)``, and so do the
+       declarations of the per-unit decode registers of row 26, which
+       otherwise took the name of other logic.
      - Beamformer synthesis, six copies of 262 flip-flops named
        ``distribution[k]``.
    * - 25
@@ -227,18 +227,22 @@ Status is that of the commit the README names.
        saves nothing.
      - major
      - The floorplan keeps the scheduler and delay unit in the middle of the
-       die and each copy at the point between the middle and its units.
-     - Floorplan regions ``centre`` and ``copy0`` to ``copy5``. Place and
-       route with them not yet run.
+       die. Regions for the copies themselves stalled the placer's
+       legalisation, so the placer puts them.
+     - Floorplan region ``centre``, place and route in ``runs/full-pnr``.
    * - 26
      - Behind a copy the channel units still decode ``load`` and
        ``begin_pixel`` before a clock enable spread over up to 23 tiles, about
        6.4 to 9.2 ns against 8.33 ns, and synthesis shares these decodes
        between units.
      - medium
-     - Not fixed yet. Decoding per unit into the copy register needs a change
-       of the channel unit ports.
-     - Listed in the README known issues.
+     - The copies decode ``load`` and ``begin_pixel`` for each of their
+       units and register them with the bus, so every unit has its own five
+       flip-flops and no decode logic between the copy and the unit. The
+       channel unit takes them as ports. The decode ahead of the copies is
+       still shared between copies by synthesis.
+     - Beamformer and channel unit benches, passed; netlist check of 32 begin
+       and 128 load flip-flops under their copies.
    * - 27
      - One phasor table per unit would exceed the requirements' total of 112
        block RAMs. The slow table paths came from tables placed far from their
@@ -255,7 +259,8 @@ Status is that of the commit the README names.
      - medium
      - The scheduler and delay unit are placed in the middle of the die
        together.
-     - Place and route not yet run.
+     - Place and route in ``runs/full-pnr``. The scheduler and line control
+       paths still limit ``clk_core`` by their logic depth.
    * - 29
      - The extra cycle made statements false: the buffer write is two cycles
        after ``bb_valid``, the last read 69 cycles after ``emit``, a line ends

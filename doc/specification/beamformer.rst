@@ -136,12 +136,28 @@ Copy  Tier   Channels
 5     2      20, 23, 26, 29
 ====  =====  =============================
 
-A copy is one register stage of the whole bus (252 bits) and of the write port
-(10 bits). Its ``bus_valid`` and ``write_enable`` are cleared by ``rst_core``,
-and the other bits are not reset. The copies are placed by name
+A copy is one register stage of the bus fields that the units latch
+(``index``, ``frac``, ``phase``, ``weight_f`` and ``weight_h``, 228 bits) and
+of the write port (10 bits). It also holds five flip-flops of its own for each
+unit it feeds, the unit's ``bus_load[3:0]`` and ``bus_begin``. ``valid`` and
+``channel`` of the bus are not copied. ``write_enable`` and the load and begin
+bits are cleared by ``rst_core``, and the other bits are not reset. The copies
+are placed by name
 (``distribution[k]``) between the centre of the die and their units, so each
 route from the delay unit and the scheduler to the units is cut in two, and
 each copy drives only the five or six units of its own tier and half.
+
+The load and begin bits are decoded from the delay unit's bus ahead of the
+copies, once for the whole bus. Beam ``b`` selects channel ``c`` when
+``valid[b]`` is high and its ``channel`` equals ``c``, and the copy of unit
+``c`` registers the four selects of ``c`` as its load bits and the beam 0
+select of channel 31 as its begin bit. They reach the unit in the same cycle
+as the data fields. The units used to decode ``valid`` and ``channel``
+themselves, and synthesis shared these identical terms between units. In the
+first routed image (``runs/full-pnr``) a single ``begin_pixel`` LUT drove
+units on both sides of the die, with 12.7 ns of routing on seed 1, and a shared
+term of the load decodes did the same on seed 2. Behind a copy each unit now
+has only its own flip-flops on these nets.
 
 Every unit sees the bus and its buffer writes one cycle later than the delay
 unit and the scheduler issue them. The copies delay all units alike, so the
@@ -152,10 +168,24 @@ the write two cycles after ``bb_valid``.
 
 The six copies have the same inputs, and synthesis merges such registers into
 one. Each copy's ``always_ff`` blocks therefore carry the ``keep`` attribute,
-because on the signal declaration it does not stop the merge. The ``bus_valid``
-bits of a copy also carry ``keep`` on their declaration. Without it synthesis
-drops the name of their nets, the flip-flops are named after the load logic of
-one unit, and the floorplan, which finds the copies by name, misses them.
+because on the signal declaration it does not stop the merge. The same holds
+for the begin bits, which are equal in all 32 units. The load and begin bits
+also carry ``keep`` on their declaration. Without it synthesis drops the name
+of their nets, the begin flip-flops are named after a channel unit, and the
+floorplan, which finds the copies by name, misses them. For the same reason
+the unit's ``running`` and ``step`` registers carry ``keep``. Their names are
+otherwise lost and taken from a neighbouring net, which was the begin bit of
+the copy for unit 2.
+
+The decode ahead of the copies is still shared between copies, wherever it is
+written. In the synthesized beamformer 37 of its 164 LUT4 feed more than one
+copy, and the select of channel 31 on beam 0 feeds all 32 begin bits and the
+load bit of unit 31. Written inside a copy these LUTs took that copy's name,
+so the floorplan would have pinned a term that feeds all six copies into one
+copy's region. The decode is therefore written once, outside the copies, and
+its LUTs carry the name ``bus_select`` or a name in the delay unit. These paths
+start at the delay unit's bus registers and end at the copies, as the bus
+fields do.
 
 Channel unit
 ------------
@@ -167,8 +197,8 @@ Port                      Dir   Width       Meaning
 ``write_address``         in    9
 ``write_fund``            in    34          ``{I[16:0], Q[16:0]}``
 ``write_harm``            in    34
-``bus_valid``             in    4           one per beam
-``bus_channel``           in    4 x 5       ``k`` of each beam, beam 0 in the low bits
+``bus_load``              in    4           beam ``b`` carries this channel, one per beam
+``bus_begin``             in    1           beam 0 carries channel 31
 ``bus_index``             in    4 x 9       ``n``
 ``bus_frac``              in    4 x 8       ``f``
 ``bus_phase``             in    4 x 8       ``phi_f``
@@ -181,10 +211,11 @@ Port                      Dir   Width       Meaning
 ``out_harm_i/q``          out   18 each     ``oI``, ``oQ`` of the harmonic
 ========================  ====  ==========  =================================================
 
-``CHANNEL`` is a parameter. The unit holds one latch per beam (228 bits in
-all) and loads beam ``b`` when ``bus_valid[b]`` is high and its channel equals
-``CHANNEL``. Processing starts when beam 0 carries channel 31 (cycle 31), so
-all 32 units run the same schedule in the same cycles.
+The unit holds one latch per beam (228 bits in all) and loads beam ``b`` when
+``bus_load[b]`` is high. Processing starts on ``bus_begin``, when beam 0
+carries channel 31 (cycle 31), so all 32 units run the same schedule in the
+same cycles. Both are decoded by the distribution copies, in the cycle of the
+entry. The ``CHANNEL`` parameter names the unit in the simulation checks.
 
 Schedule
 ~~~~~~~~
@@ -387,20 +418,35 @@ thirty-second of the 32 units. No DPR16X4 is used.
 ===============================  ======  =====  ======  ===  ===
 Block                            LUT4    CCU2C  FF      EBR  DSP
 ===============================  ======  =====  ======  ===  ===
-Channel unit                     420     44     609     2.5  2
-Distribution copies (all six)    0       0      1,572   0    0
+Channel unit                     412     44     609     2.5  2
+Distribution copies (all six)    0       0      1,588   0    0
 Adder trees (both bands)         5       1,272  2,469   0    0
 Delay unit                       1,688   1,128  5,894   15   12
-Beamformer                       15,365  3,886  29,557  95   76
+Beamformer                       15,280  3,886  29,573  95   76
 ===============================  ======  =====  ======  ===  ===
 
-About 180 LUT4 of the scheduler and result tags carry no block name and are
-counted only in the total. CCU2C cells take the names of their outputs, so they
-are counted by source file. The channel unit synthesized alone gives 423 LUT4,
-44 CCU2C, 609 FF, no PFUMX, 2 DP16KD and 2 MULT18X18D.
+About 180 LUT4 of the scheduler and result tags and the 164 LUT4 of the load
+and begin decode carry no block name and are counted only in the total. CCU2C
+cells take the names of their outputs, so they are counted by source file. The
+channel unit synthesized alone gives 413 LUT4, 44 CCU2C, 609 FF, no PFUMX, 2
+DP16KD and 2 MULT18X18D.
 
-Each of the six copies keeps all of its 262 flip-flops under its own name
-(``distribution[k]``). Without the copies the same synthesis gave 15,269 LUT4,
+Each copy keeps all of its flip-flops under its own name (``distribution[k]``),
+238 for the bus fields and the write port and five for each of its units, so
+258 to 268 per copy. The netlist holds 32 begin and 128 load flip-flops, each
+in the copy of its unit, and no LUT4 behind the copies is driven by the load or
+begin bits of more than one unit.
+
+Moving the load and begin decode from the units into the copies took the
+beamformer from 15,365 LUT4 and 29,557 FF to 15,280 LUT4 and 29,573 FF. Each
+copy lost the 24 flip-flops of ``valid`` and ``channel`` (144 in all) and
+gained five per unit (160), and the channel unit alone went from 423 to 413
+LUT4. The adder tree and delay unit rows are kept from the previous
+synthesis, because their logic did not change. Counted by name they moved by
+up to 67 LUT4 and 32 FF, since cells without a name of their own take one from
+a neighbouring net.
+
+Before that change, without the copies the same synthesis gave 15,269 LUT4,
 3,886 CCU2C, 27,985 FF, 95 DP16KD and 76 MULT18X18D. The FF count rises by
 exactly the 1,572 of the copies and the LUT4 count by 96.
 
@@ -462,7 +508,7 @@ Reset
 
 ``rst_core`` clears the scheduler (no line, ``line_busy`` low, ``written``
 zero, no pixel pending, fault flags clear), the delay unit's slots, jobs and
-emission, the valid and write enable of the distribution copies, the
+emission, the load, begin and write enable bits of the distribution copies, the
 processing sequencers of the channel units and the valid pipelines of the
 trees, so ``bf_valid`` is low throughout reset and after it.
 Buffer contents, latches and the datapath registers are not reset. No stale

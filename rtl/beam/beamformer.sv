@@ -36,6 +36,7 @@ module beamformer (
     output logic signed [22:0]  bf_harm_q
 );
     localparam int CHANNELS = 32;
+    localparam logic [4:0] START_CHANNEL = 5'd31;   // processing begins after this channel of beam 0
 
     // SCHEDULER
     logic        write_enable;
@@ -116,19 +117,31 @@ module beamformer (
     // merging the six copies back into one.
     localparam int COPIES = 6;
 
-    logic [3:0]  copy_valid [COPIES];
-    logic [19:0] copy_channel [COPIES];
+    function automatic int copy_of(int channel);
+        return 2 * (channel % 3) + (channel >= 18 ? 1 : 0);
+    endfunction
+
     logic [35:0] copy_index [COPIES];
     logic [31:0] copy_frac [COPIES], copy_phase [COPIES];
     logic [63:0] copy_weight_f [COPIES], copy_weight_h [COPIES];
     logic        copy_write [COPIES];
     logic [8:0]  copy_address [COPIES];
+    logic [3:0]  unit_load [CHANNELS];
+    logic        unit_begin [CHANNELS];
+
+    // Each copy registers its own units' load and begin bits, so no decode is shared between
+    // units behind the copies. The terms are decoded once, here. Synthesis shares them between
+    // copies wherever they are written, and written inside a copy they take that copy's name, so
+    // the floorplan would pin a term that feeds all six copies into one copy's region.
+    logic [CHANNELS-1:0] bus_select [4];
+
+    always_comb begin
+        for (int beam = 0; beam < 4; beam++)
+            for (int channel = 0; channel < CHANNELS; channel++)
+                bus_select[beam][channel] = bus_valid[beam] && bus_channel[5*beam +: 5] == 5'(channel);
+    end
 
     for (genvar copy = 0; copy < COPIES; copy++) begin : distribution
-        // Without keep here synthesis drops the name of these four nets, and the floorplan would
-        // miss their flip-flops.
-        (* keep *) logic [3:0] valid;
-        logic [19:0] channel;
         logic [35:0] index;
         logic [31:0] frac, phase;
         logic [63:0] weight_f, weight_h;
@@ -137,18 +150,12 @@ module beamformer (
 
         (* keep *)
         always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
-                valid <= '0;
-                write <= 1'b0;
-            end else begin
-                valid <= bus_valid;
-                write <= write_enable;
-            end
+            if (rst_core) write <= 1'b0;
+            else          write <= write_enable;
         end
 
         (* keep *)
         always_ff @(posedge clk_core) begin
-            channel  <= bus_channel;
             index    <= bus_index;
             frac     <= bus_frac;
             phase    <= bus_phase;
@@ -157,8 +164,6 @@ module beamformer (
             address  <= write_address;
         end
 
-        assign copy_valid[copy]    = valid;
-        assign copy_channel[copy]  = channel;
         assign copy_index[copy]    = index;
         assign copy_frac[copy]     = frac;
         assign copy_phase[copy]    = phase;
@@ -166,6 +171,31 @@ module beamformer (
         assign copy_weight_h[copy] = weight_h;
         assign copy_write[copy]    = write;
         assign copy_address[copy]  = address;
+
+        // LOAD AND BEGIN PER UNIT
+        for (genvar channel = 0; channel < CHANNELS; channel++) begin : unit
+            if (copy_of(channel) == copy) begin : decode
+                // Without keep here the begin flip-flops take a channel unit's name, and the
+                // floorplan would miss them.
+                (* keep *) logic [3:0] load;
+                (* keep *) logic       begin_pixel;
+
+                (* keep *)
+                always_ff @(posedge clk_core or posedge rst_core) begin
+                    if (rst_core) begin
+                        load        <= '0;
+                        begin_pixel <= 1'b0;
+                    end else begin
+                        for (int beam = 0; beam < 4; beam++)
+                            load[beam] <= bus_select[beam][channel];
+                        begin_pixel <= bus_select[0][START_CHANNEL];
+                    end
+                end
+
+                assign unit_load[channel]  = load;
+                assign unit_begin[channel] = begin_pixel;
+            end
+        end
     end
 
     // CHANNEL UNITS
@@ -175,7 +205,7 @@ module beamformer (
     logic [CHANNELS*18-1:0] phasor_cosine;
 
     for (genvar channel = 0; channel < CHANNELS; channel++) begin : unit
-        localparam int COPY = 2 * (channel % 3) + (channel >= 18 ? 1 : 0);
+        localparam int COPY = copy_of(channel);
 
         channel_unit #(.CHANNEL(channel)) channel_unit (
             .clk           (clk_core),
@@ -184,8 +214,8 @@ module beamformer (
             .write_address (copy_address[COPY]),
             .write_fund    (bb_fund[34*channel +: 34]),
             .write_harm    (bb_harm[34*channel +: 34]),
-            .bus_valid     (copy_valid[COPY]),
-            .bus_channel   (copy_channel[COPY]),
+            .bus_load      (unit_load[channel]),
+            .bus_begin     (unit_begin[channel]),
             .bus_index     (copy_index[COPY]),
             .bus_frac      (copy_frac[COPY]),
             .bus_phase     (copy_phase[COPY]),

@@ -12,8 +12,8 @@ module channel_unit #(
     input  logic [33:0] write_harm,
 
     // DELAY BUS
-    input  logic [3:0]  bus_valid,         // one bit per beam
-    input  logic [19:0] bus_channel,       // channel k of each beam
+    input  logic [3:0]  bus_load,          // this channel's entry, one bit per beam
+    input  logic        bus_begin,         // channel 31 of beam 0
     input  logic [35:0] bus_index,
     input  logic [31:0] bus_frac,
     input  logic [31:0] bus_phase,
@@ -31,7 +31,6 @@ module channel_unit #(
     output logic signed [17:0] out_harm_q
 );
     localparam logic [5:0] LAST_STEP = 6'd46;
-    localparam logic [4:0] START_CHANNEL = 5'd31;   // processing begins after this channel of beam 0
 
     // DELAY BUS LATCH
     // One entry per beam. Beam b of channel k is on the bus in emission cycle 8b + k, and the
@@ -45,7 +44,7 @@ module channel_unit #(
     logic [3:0]  load;
 
     for (genvar beam = 0; beam < 4; beam++) begin : latch
-        assign load[beam] = bus_valid[beam] && bus_channel[5*beam +: 5] == 5'(CHANNEL);
+        assign load[beam] = bus_load[beam];
 
         always_ff @(posedge clk) begin
             if (load[beam]) begin
@@ -61,9 +60,11 @@ module channel_unit #(
     // PROCESSING STEPS
     // Step s is emission cycle s + 32. Beam b's fundamental job starts at step 8b + 8 and its
     // harmonic job at 8b + 12, so sub = step mod 8 names the phase within a beam.
-    logic       running;
+    // Without keep these registers lose their names, take one from a neighbouring net such as the
+    // copy's begin bit, and the floorplan places them with that copy instead of this unit.
+    (* keep *) logic running;
     logic       begin_pixel;
-    logic [5:0] step;
+    (* keep *) logic [5:0] step;
     logic [2:0] sub;
     logic [1:0] job_beam;      // beam of the jobs in steps 8b + 8 to 8b + 15
     logic [1:0] index_beam;    // beam of the buffer address loads at sub 3 and 7
@@ -83,7 +84,7 @@ module channel_unit #(
         end
     end
 
-    assign begin_pixel = bus_valid[0] && bus_channel[4:0] == START_CHANNEL;
+    assign begin_pixel = bus_begin;
     assign sub         = step[2:0];
 
     // SELECTS

@@ -39,10 +39,20 @@ module channel_unit_tb;
     end
 
     for (genvar unit = 0; unit < UNITS; unit++) begin : device
+        // The beamformer's distribution copies decode these for every unit in the bus cycle.
+        logic [3:0] bus_load;
+        logic       bus_begin;
+
+        for (genvar beam = 0; beam < BEAMS; beam++) begin : decode
+            assign bus_load[beam] = bus_valid[beam] && bus_channel[5*beam +: 5] == 5'(CHANNEL_OF[unit]);
+        end
+
+        assign bus_begin = bus_valid[0] && bus_channel[4:0] == 5'd31;
+
         channel_unit #(.CHANNEL(CHANNEL_OF[unit])) dut (
             .clk, .rst, .write_enable, .write_address,
             .write_fund(write_fund[unit]), .write_harm(write_harm[unit]),
-            .bus_valid, .bus_channel, .bus_index, .bus_frac, .bus_phase, .bus_weight_f, .bus_weight_h,
+            .bus_load, .bus_begin, .bus_index, .bus_frac, .bus_phase, .bus_weight_f, .bus_weight_h,
             .table_address(table_address[unit]), .table_cosine(table_cosine[unit]),
             .out_valid(out_valid[unit]), .out_fund_i(out_fund_i[unit]), .out_fund_q(out_fund_q[unit]),
             .out_harm_i(out_harm_i[unit]), .out_harm_q(out_harm_q[unit])
