@@ -3,9 +3,11 @@ Floorplan
 
 The LFE5U-85F holds its multipliers and block RAMs in fixed rows, and the 32
 channel units need two of each. We confine every channel unit to the part of
-the die that holds its own multipliers and block RAMs, and leave the rest of
-the image to the placer. ``flow/floorplan.py`` creates the regions before
-placement (nextpnr-ecp5 ``--pre-place``), and ``FLOORPLAN=none`` turns it off.
+the die that holds its own multipliers and block RAMs, keep the band split
+beside the channels it feeds and the scheduler and delay unit in the middle,
+and leave the rest of the image to the placer. ``flow/floorplan.py`` creates the regions before
+placement (nextpnr-ecp5 ``--pre-place``). ``FLOORPLAN=none`` turns it off and
+``FLOORPLAN_PARTS`` picks the kinds of region.
 
 Die
 ---
@@ -46,9 +48,30 @@ about 40% of its region. The other cells of the image may also be placed inside
 a region. The packer splits long carry chains with cells of its own. Those
 cells take the region of the chain they belong to.
 
-Everything else (receive, band split, delay unit, adder trees, detection,
-transmit, bridge and registers) is not constrained. Its placement follows its
-I/O pins and its multipliers and block RAMs.
+Other regions
+-------------
+
+===================  ==========================================  =================================
+Region               Cells                                       Area
+===================  ==========================================  =================================
+``triple0`` to 10    band split group ``t`` (lanes ``4t`` to     column group of triple ``t``,
+                     ``4t + 3`` and their copies of samples,     widened by one column, rows 2 to
+                     coefficients and controls)                  93
+``table0`` to 15     phasor table shared by channels ``c`` and   the two channel unit regions
+                     ``c + 3`` (the last by 30 and 31)           together
+``centre``           pixel scheduler and delay unit              X = 55 to 76, Y = 20 to 77
+===================  ==========================================  =================================
+
+The band split group of a triple feeds the buffers of the same three channels,
+so its outputs and its lanes' multipliers stay in the channel units' columns.
+The centre holds 15 block RAMs and 12 multipliers of the delay unit in the rows
+of groups 6 and 7. The six distribution copies of the delay bus are not
+constrained: regions for them made the placer's legalisation run for more than
+25 minutes without finishing.
+
+Everything else (receive, adder trees, detection, transmit, bridge and
+registers) is not constrained. Its placement follows its I/O pins and its
+multipliers and block RAMs.
 
 Why
 ---
@@ -63,5 +86,7 @@ router2 finished. The runs are recorded in ``runs/full-pnr``.
 
 Constraining the band split lanes to the tiers of their channels as well made
 the static placer diverge (the flip-flop overlap rose from 26% to 34% over 2,000
-iterations), and the heap placer could not legalize the image with regions, so
-the lanes are left free.
+iterations), so the lanes are held only to their column group. The heap placer
+could not legalize the image with regions at all, so the flow uses the static
+placer. Placing the scheduler and delay unit in the middle raised ``clk_core``
+from 55 to 73 MHz to 83 to 93 MHz.

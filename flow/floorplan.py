@@ -16,6 +16,17 @@ TIERS = [(2, 27), (28, 51), (52, 75)]
 TIER_MARGIN = 2
 
 UNIT = re.compile(r"^beams\.unit\[(\d+)\]\.")
+TABLE = re.compile(r"^beams\.phasor\[(\d+)\]\.")
+CENTRE = re.compile(r"^beams\.(delays|scheduler)\.")
+GROUP = re.compile(r"^bands\.g_group\[(\d+)\]\.")
+
+# The scheduler and the delay unit sit in the free groups 6 and 7, over the block RAM rows 22, 46
+# and 70 and the multiplier rows 34 and 58 (their 15 block RAMs and 12 multipliers).
+CENTRE_BOX = (55, 20, 76, 77)
+
+# Phasor table p serves channels c and c + 3 of one tier (c = 3t + k, t even), and the last one
+# channels 30 and 31.
+TABLE_PAIRS = [(3 * t + k, 3 * t + k + 3) for t in (0, 2, 4, 6, 8) for k in range(3)] + [(30, 31)]
 
 
 def box(channel):
@@ -24,6 +35,45 @@ def box(channel):
     x0 = max(2, GROUP_START[group] - GROUP_MARGIN)
     x1 = min(124, GROUP_START[group] + GROUP_WIDTH - 1 + GROUP_MARGIN)
     return x0, max(2, first - TIER_MARGIN), x1, min(93, last + TIER_MARGIN)
+
+
+def column_box(triple):
+    # The band split group of a triple, with its lanes, over the whole height of the triple's
+    # column group, beside its channel units.
+    group = TRIPLE_GROUPS[triple]
+    return (max(2, GROUP_START[group] - GROUP_MARGIN), 2,
+            min(124, GROUP_START[group] + GROUP_WIDTH - 1 + GROUP_MARGIN), 93)
+
+
+def table_box(pair):
+    first, second = (box(channel) for channel in TABLE_PAIRS[pair])
+    return (min(first[0], second[0]), min(first[1], second[1]),
+            max(first[2], second[2]), max(first[3], second[3]))
+
+
+# FLOORPLAN_PARTS picks the kinds of region, FLOORPLAN=none turns the floorplan off.
+PARTS = os.environ.get("FLOORPLAN_PARTS", "channel,table,triple,centre").split(",")
+
+
+def region_of(name):
+    for pattern, kind in ((UNIT, "channel"), (TABLE, "table"), (GROUP, "triple")):
+        if kind not in PARTS:
+            continue
+        match = pattern.match(name)
+        if match:
+            return "%s%s" % (kind, match.group(1))
+    if "centre" in PARTS and CENTRE.match(name):
+        return "centre"
+    return None
+
+
+def bounds(region):
+    if region == "centre":
+        return CENTRE_BOX
+    for kind, where in (("channel", box), ("table", table_box), ("triple", column_box)):
+        if region.startswith(kind):
+            return where(int(region[len(kind):]))
+    raise RuntimeError("floorplan: unknown region %s" % region)
 
 
 def chain_neighbour(cell, assigned):
@@ -48,32 +98,34 @@ def chain_neighbour(cell, assigned):
 if os.environ.get("FLOORPLAN", "units") != "none":
     assigned = {}
     for name, cell in ctx.cells:
-        match = UNIT.match(str(name))
-        if match:
-            assigned[str(name)] = int(match.group(1))
+        region = region_of(str(name))
+        if region is not None:
+            assigned[str(name)] = region
 
     # The packer splits long carry chains with cells of its own, which must share the region of
     # the chain.
     for name, cell in ctx.cells:
         if str(name).startswith("$nextpnr_CCU2C") and str(name) not in assigned:
-            channel = chain_neighbour(cell, assigned)
-            if channel is not None:
-                assigned[str(name)] = channel
-
-    if not assigned:
-        raise RuntimeError("floorplan: no cell matched a channel unit")
+            region = chain_neighbour(cell, assigned)
+            if region is not None:
+                assigned[str(name)] = region
 
     counts = {}
-    for name, channel in assigned.items():
-        region = "channel%d" % channel
+    for name, region in assigned.items():
         if region not in counts:
-            ctx.createRectangularRegion(region, *box(channel))
+            ctx.createRectangularRegion(region, *bounds(region))
             counts[region] = 0
         ctx.constrainCellToRegion(name, region)
         counts[region] += 1
 
-    for channel in range(32):
-        region = "channel%d" % channel
+    expected = []
+    for kind, count in (("channel", 32), ("table", 16), ("triple", 11)):
+        if kind in PARTS:
+            expected += ["%s%d" % (kind, index) for index in range(count)]
+    if "centre" in PARTS:
+        expected.append("centre")
+    for region in expected:
         if region not in counts:
-            raise RuntimeError("floorplan: channel unit %d has no cells" % channel)
-        print("floorplan: %s at %s holds %d cells" % (region, box(channel), counts[region]))
+            raise RuntimeError("floorplan: region %s has no cells" % region)
+    for region in sorted(counts):
+        print("floorplan: %s at %s holds %d cells" % (region, bounds(region), counts[region]))
