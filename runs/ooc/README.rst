@@ -7,7 +7,9 @@ Each unit was synthesized alone with ``synth_ecp5 -nowidelut`` and
 speed 8. The target is a third above the 120 MHz core clock, which a full
 device takes back. The out-of-context runs use ``--timing-allow-fail`` so that
 a unit below target still reports its figure. The design was at commit
-70e85e9.
+c23b47a. Since the first run at commit 70e85e9 the band split (207.1 MHz then)
+and the channel unit (189.1 MHz then) have changed; the other units gave the
+same figures again.
 
 .. code-block:: sh
 
@@ -16,9 +18,9 @@ a unit below target still reports its figure. The design was at commit
 =====================  ============  ========  ======
 Unit                   Clock         Achieved  Target
 =====================  ============  ========  ======
-band_split             clk_core      207.1     160
+band_split             clk_core      236.9     160
 delay_unit             clk_core      177.5     160
-channel_unit           clk_core      189.1     160
+channel_unit           clk_core      190.6     160
 adder_tree             clk_core      364.2     160
 detect_blend           clk_core      174.0     160
 transmit_sequencer     clk_core      173.5     160
