@@ -71,14 +71,18 @@ module pixel_scheduler #(
     // A sample out of that order (one held across a reset of the core, say) would otherwise
     // move written past samples that never arrived, so it is dropped and flagged. Every index is
     // taken on a late line, which is marked invalid anyway.
-    logic [27:0] offset, offset_now;
-    logic [11:0] written, written_now;
-    logic        in_order;
+    // Both outcomes of accept are computed from registers, and accept only picks one, because
+    // line_start arrives late in the cycle.
+    logic [27:0] offset, offset_now, offset_new, offset_held;
+    logic [11:0] written;
+    logic        in_order, in_order_new, in_order_held;
 
-    assign offset_now  = bb_index - (accept ? line_base : base);
-    assign written_now = accept ? 12'd0 : written;
-    assign in_order    = offset_now == 28'(written_now) || (written_now == '0 && offset_now == 28'd1)
-                         || (accept ? late : late_line);
+    assign offset_new    = bb_index - line_base;
+    assign offset_held   = bb_index - base;
+    assign in_order_new  = offset_new == 28'd0 || offset_new == 28'd1 || late;
+    assign in_order_held = offset_held == 28'(written) || (written == '0 && offset_held == 28'd1) || late_line;
+    assign offset_now    = accept ? offset_new : offset_held;
+    assign in_order      = accept ? in_order_new : in_order_held;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
