@@ -236,14 +236,13 @@ Status is that of the commit the README names.
        6.4 to 9.2 ns against 8.33 ns, and synthesis shares these decodes
        between units.
      - medium
-     - Each copy registers ``valid`` and ``channel`` and the beamformer
-       decodes ``load`` and ``begin_pixel`` behind it, so a shared decode
-       term reaches only the units of one copy. The channel unit takes the
-       decoded bits as ports. A decode registered per unit ahead of the
-       copies was tried first, and synthesis shared its terms across all six
-       copies (12.3 to 12.5 ns on two seeds).
-     - Beamformer and channel unit benches, passed; place and route in
-       ``runs/full-pnr``.
+     - The copies decode ``load`` and ``begin_pixel`` for each of their
+       units and register them with the bus, so every unit has its own five
+       flip-flops and no decode logic between the copy and the unit. The
+       channel unit takes them as ports. The decode ahead of the copies is
+       still shared between copies by synthesis.
+     - Beamformer and channel unit benches, passed; netlist check of 32 begin
+       and 128 load flip-flops under their copies.
    * - 27
      - One phasor table per unit would exceed the requirements' total of 112
        block RAMs. The slow table paths came from tables placed far from their

@@ -138,25 +138,28 @@ Copy  Tier   Channels
 5     2      20, 23, 26, 29
 ====  =====  =============================
 
-A copy is one register stage of the whole delay bus (``valid``, ``channel``,
-``index``, ``frac``, ``phase``, ``weight_f`` and ``weight_h``, 252 bits) and of
-the write port (10 bits). ``valid`` and ``write_enable`` are cleared by
-``rst_core``, and the other bits are not reset. The copies are placed by the
-placer between the centre of the die and their units, so each route from the
-delay unit and the scheduler to the units is cut in two, and each copy drives
-only the five or six units of its own tier and half.
+A copy is one register stage of the bus fields that the units latch
+(``index``, ``frac``, ``phase``, ``weight_f`` and ``weight_h``, 228 bits) and
+of the write port (10 bits). It also holds five flip-flops of its own for each
+unit it feeds, the unit's ``bus_load[3:0]`` and ``bus_begin``. ``valid`` and
+``channel`` of the bus are not copied. ``write_enable`` and the load and begin
+bits are cleared by ``rst_core``, and the other bits are not reset. The copies
+are placed by name
+(``distribution[k]``) between the centre of the die and their units, so each
+route from the delay unit and the scheduler to the units is cut in two, and
+each copy drives only the five or six units of its own tier and half.
 
-Behind each copy the beamformer decodes ``bus_load[3:0]`` and ``bus_begin`` of
-every unit it feeds: beam ``b`` loads unit ``c`` when the copy's ``valid[b]``
-is high and its ``channel`` field of beam ``b`` equals ``c``, and every unit
-begins when beam 0 carries channel 31. Synthesis shares identical decode terms,
-so a decode can only be shared between the units of one copy, which sit in one
-tier and half. The units used to decode the bus themselves from a single set of
-bus registers, and then one ``begin_pixel`` LUT drove units on both sides of the
-die (12.7 ns of routing, ``runs/full-pnr``). A decode registered per unit ahead
-of the copies was tried next, but synthesis shared its terms between all six
-copies, so the beam 0, channel 31 term drove all 32 begin registers from the
-middle of the die (12.3 to 12.5 ns on two seeds).
+The load and begin bits are decoded from the delay unit's bus ahead of the
+copies, once for the whole bus. Beam ``b`` selects channel ``c`` when
+``valid[b]`` is high and its ``channel`` equals ``c``, and the copy of unit
+``c`` registers the four selects of ``c`` as its load bits and the beam 0
+select of channel 31 as its begin bit. They reach the unit in the same cycle
+as the data fields. The units used to decode ``valid`` and ``channel``
+themselves, and synthesis shared these identical terms between units. In the
+first routed image (``runs/full-pnr``) a single ``begin_pixel`` LUT drove
+units on both sides of the die, with 12.7 ns of routing on seed 1, and a shared
+term of the load decodes did the same on seed 2. Behind a copy each unit now
+has only its own flip-flops on these nets.
 
 Every unit sees the bus and its buffer writes one cycle later than the delay
 unit and the scheduler issue them. The copies delay all units alike, so the
@@ -167,11 +170,24 @@ the write two cycles after ``bb_valid``.
 
 The six copies have the same inputs, and synthesis merges such registers into
 one. Each copy's ``always_ff`` blocks therefore carry the ``keep`` attribute,
-because on the signal declaration it does not stop the merge. ``valid`` and
-``channel`` also carry ``keep`` on their declaration, so that their flip-flops
-keep the copy's name. For the same reason the unit's ``running`` and ``step``
-registers carry ``keep``. Their names are otherwise lost and taken from a
-neighbouring net.
+because on the signal declaration it does not stop the merge. The same holds
+for the begin bits, which are equal in all 32 units. The load and begin bits
+also carry ``keep`` on their declaration. Without it synthesis drops the name
+of their nets, the begin flip-flops are named after a channel unit, and the
+floorplan, which finds the copies by name, misses them. For the same reason
+the unit's ``running`` and ``step`` registers carry ``keep``. Their names are
+otherwise lost and taken from a neighbouring net, which was the begin bit of
+the copy for unit 2.
+
+The decode ahead of the copies is still shared between copies, wherever it is
+written. In the synthesized beamformer 37 of its 164 LUT4 feed more than one
+copy, and the select of channel 31 on beam 0 feeds all 32 begin bits and the
+load bit of unit 31. Written inside a copy these LUTs took that copy's name,
+so the floorplan would have pinned a term that feeds all six copies into one
+copy's region. The decode is therefore written once, outside the copies, and
+its LUTs carry the name ``bus_select`` or a name in the delay unit. These paths
+start at the delay unit's bus registers and end at the copies, as the bus
+fields do.
 
 Channel unit
 ------------
@@ -405,22 +421,33 @@ thirty-second of the 32 units. No DPR16X4 is used.
 Block                            LUT4    CCU2C  FF      EBR  DSP
 ===============================  ======  =====  ======  ===  ===
 Channel unit                     412     44     609     2.5  2
-Distribution copies (all six)    0       0      1,572   0    0
+Distribution copies (all six)    0       0      1,588   0    0
 Adder trees (both bands)         5       1,272  2,469   0    0
 Delay unit                       1,688   1,128  5,894   15   12
-Beamformer                       15,364  3,900  29,557  95   76
+Beamformer                       15,280  3,886  29,573  95   76
 ===============================  ======  =====  ======  ===  ===
 
-About 180 LUT4 of the scheduler and result tags and the load and begin decode
-behind the copies carry no block name and are counted only in the total. CCU2C
+About 180 LUT4 of the scheduler and result tags and the 164 LUT4 of the load
+and begin decode carry no block name and are counted only in the total. CCU2C
 cells take the names of their outputs, so they are counted by source file. The
 channel unit synthesized alone gives 413 LUT4, 44 CCU2C, 609 FF, no PFUMX, 2
-DP16KD and 2 MULT18X18D. The channel unit, adder tree and delay unit rows come
-from the synthesis before the decode moved behind the copies, because their
-logic did not change since. The scheduler computes the write offset both ways
-in parallel (see *Channel buffers*), which adds 14 CCU2C to the total.
+DP16KD and 2 MULT18X18D. The scheduler's parallel offsets (see *Channel
+buffers*) came after this count and add 14 CCU2C.
 
-Each copy keeps its 262 flip-flops under its own name (``distribution[k]``).
+Each copy keeps all of its flip-flops under its own name (``distribution[k]``),
+238 for the bus fields and the write port and five for each of its units, so
+258 to 268 per copy. The netlist holds 32 begin and 128 load flip-flops, each
+in the copy of its unit, and no LUT4 behind the copies is driven by the load or
+begin bits of more than one unit.
+
+Moving the load and begin decode from the units into the copies took the
+beamformer from 15,365 LUT4 and 29,557 FF to 15,280 LUT4 and 29,573 FF. Each
+copy lost the 24 flip-flops of ``valid`` and ``channel`` (144 in all) and
+gained five per unit (160), and the channel unit alone went from 423 to 413
+LUT4. The adder tree and delay unit rows are kept from the previous
+synthesis, because their logic did not change. Counted by name they moved by
+up to 67 LUT4 and 32 FF, since cells without a name of their own take one from
+a neighbouring net.
 
 Before that change, without the copies the same synthesis gave 15,269 LUT4,
 3,886 CCU2C, 27,985 FF, 95 DP16KD and 76 MULT18X18D. The FF count rises by

@@ -129,24 +129,29 @@ module beamformer (
     logic [3:0]  unit_load [CHANNELS];
     logic        unit_begin [CHANNELS];
 
+    // Each copy registers its own units' load and begin bits, so no decode is shared between
+    // units behind the copies. The terms are decoded once, here. Synthesis shares them between
+    // copies wherever they are written, and written inside a copy they take that copy's name, so
+    // the floorplan would pin a term that feeds all six copies into one copy's region.
+    logic [CHANNELS-1:0] bus_select [4];
+
+    always_comb begin
+        for (int beam = 0; beam < 4; beam++)
+            for (int channel = 0; channel < CHANNELS; channel++)
+                bus_select[beam][channel] = bus_valid[beam] && bus_channel[5*beam +: 5] == 5'(channel);
+    end
+
     for (genvar copy = 0; copy < COPIES; copy++) begin : distribution
         logic [35:0] index;
         logic [31:0] frac, phase;
         logic [63:0] weight_f, weight_h;
         logic        write;
         logic [8:0]  address;
-        (* keep *) logic [3:0]  valid;
-        (* keep *) logic [19:0] channel;
 
         (* keep *)
         always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
-                write <= 1'b0;
-                valid <= '0;
-            end else begin
-                write <= write_enable;
-                valid <= bus_valid;
-            end
+            if (rst_core) write <= 1'b0;
+            else          write <= write_enable;
         end
 
         (* keep *)
@@ -157,7 +162,6 @@ module beamformer (
             weight_f <= bus_weight_f;
             weight_h <= bus_weight_h;
             address  <= write_address;
-            channel  <= bus_channel;
         end
 
         assign copy_index[copy]    = index;
@@ -169,14 +173,27 @@ module beamformer (
         assign copy_address[copy]  = address;
 
         // LOAD AND BEGIN PER UNIT
-        // Decoded behind the copy, so a shared term reaches only the units of one copy.
-        for (genvar served = 0; served < CHANNELS; served++) begin : unit
-            if (copy_of(served) == copy) begin : decode
-                for (genvar beam = 0; beam < 4; beam++) begin : beam_load
-                    assign unit_load[served][beam] = valid[beam] && channel[5*beam +: 5] == 5'(served);
+        for (genvar channel = 0; channel < CHANNELS; channel++) begin : unit
+            if (copy_of(channel) == copy) begin : decode
+                // Without keep here the begin flip-flops take a channel unit's name, and the
+                // floorplan would miss them.
+                (* keep *) logic [3:0] load;
+                (* keep *) logic       begin_pixel;
+
+                (* keep *)
+                always_ff @(posedge clk_core or posedge rst_core) begin
+                    if (rst_core) begin
+                        load        <= '0;
+                        begin_pixel <= 1'b0;
+                    end else begin
+                        for (int beam = 0; beam < 4; beam++)
+                            load[beam] <= bus_select[beam][channel];
+                        begin_pixel <= bus_select[0][START_CHANNEL];
+                    end
                 end
 
-                assign unit_begin[served] = valid[0] && channel[4:0] == 5'(START_CHANNEL);
+                assign unit_load[channel]  = load;
+                assign unit_begin[channel] = begin_pixel;
             end
         end
     end
