@@ -240,9 +240,12 @@ Status is that of the commit the README names.
        units and register them with the bus, so every unit has its own five
        flip-flops and no decode logic between the copy and the unit. The
        channel unit takes them as ports. The decode ahead of the copies is
-       still shared between copies by synthesis.
+       still shared between copies by synthesis and limits ``clk_core`` on
+       some seeds. Decoding behind each copy instead kept router2 from
+       converging and was reverted.
      - Beamformer and channel unit benches, passed; netlist check of 32 begin
-       and 128 load flip-flops under their copies.
+       and 128 load flip-flops under their copies; ``runs/full-pnr``. Still
+       open, in the README known issues.
    * - 27
      - One phasor table per unit would exceed the requirements' total of 112
        block RAMs. The slow table paths came from tables placed far from their

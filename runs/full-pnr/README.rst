@@ -2,46 +2,50 @@ Place and route of the whole image
 ==================================
 
 The whole image places and routes at full size on the LFE5U-85F (CABGA381,
-speed 8) on four seeds, with no ``--timing-allow-fail`` or
-``--lpf-allow-unconstrained`` option. Timing is not closed. ``clk_core``
-reaches 79.9 to 84.7 MHz against 120 MHz and ``clk_tx`` 105.9 to 133.0 MHz
-against 160 MHz, and every seed misses 120 MHz on one or two word clocks.
-nextpnr therefore ends each run with an error after writing its routed netlist
-and report.
+speed 8), with no ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``
+option. Timing is not closed. On the three of four seeds that routed,
+``clk_core`` reaches 83.9 to 94.0 MHz against 120 MHz and ``clk_tx`` 120.7 to
+135.4 MHz against 160 MHz, and every seed misses 120 MHz on one or two word
+clocks. nextpnr therefore ends each run with an error after writing its routed
+netlist and report. Router2 did not converge on seed 3.
 
-The netlist is that of commit f9ac2e1, synthesized by ``flow/synth.tcl``, and
-the flow is ``flow/pnr.sh`` of commit c23b47a (static placer, router2, the
-floorplan of ``doc/floorplan.rst``), with three threads a seed and the four
-seeds side by side.
+The netlist is that of commit bfaf542, synthesized by ``flow/synth.tcl``, and
+the flow is ``flow/pnr.sh`` with the floorplan of ``doc/floorplan.rst``
+(static placer, router2), with three threads a seed and the four seeds side by
+side.
 
 Results
 -------
 
 Routed maximum frequency in MHz:
 
-====================  ======  ======  ======  ======  ======
-Clock                 Target  Seed 1  Seed 2  Seed 3  Seed 4
-====================  ======  ======  ======  ======  ======
-``clk_core``          120     79.9    80.1    81.2    84.7
-``clk_tx``            160     133.0   121.5   105.9   110.4
-``clk_word[0]``       120     128.8   121.8   147.2   137.0
-``clk_word[1]``       120     142.3   128.4   124.7   132.0
-``clk_word[2]``       120     109.4   112.6   121.0   114.2
-``clk_word[3]``       120     131.0   112.6   104.4   111.4
-``usb_clk``           60      131.8   128.1   132.0   124.5
-``clk_hram``          100     1011.1  708.2   862.8   623.1
-``clk_hram_90``       100     554.0   344.8   419.5   471.9
-``clk_hram_capture``  100     522.5   431.4   424.3   420.9
-====================  ======  ======  ======  ======  ======
+====================  ======  ======  ======  ======
+Clock                 Target  Seed 1  Seed 2  Seed 4
+====================  ======  ======  ======  ======
+``clk_core``          120     94.0    83.9    87.8
+``clk_tx``            160     135.4   121.6   120.7
+``clk_word[0]``       120     122.1   157.4   133.4
+``clk_word[1]``       120     126.8   132.6   103.5
+``clk_word[2]``       120     108.5   115.4   132.0
+``clk_word[3]``       120     115.7   117.1   116.4
+``usb_clk``           60      120.2   118.0   124.7
+``clk_hram``          100     620.3   739.1   739.1
+``clk_hram_90``       100     464.0   447.0   426.4
+``clk_hram_capture``  100     374.1   414.6   416.3
+====================  ======  ======  ======  ======
+
+Seed 3 placed like the others, but router2's overused wires fell to 933 at
+pass 30 and rose again (2,117 at pass 41, when the run was stopped), so it has no routed
+figures.
 
 The logs contain no hold violation report. Utilization after packing (all
 seeds):
 
 .. code-block:: text
 
-    Info:     Total LUT4s:     47215/83640    56%
-    Info:         logic LUTs:  21433/83640    25%
-    Info:         carry LUTs:  18660/83640    22%
+    Info:     Total LUT4s:     47205/83640    56%
+    Info:         logic LUTs:  21395/83640    25%
+    Info:         carry LUTs:  18688/83640    22%
     Info:           RAM LUTs:   4748/10455    45%
     Info:      Total DFFs:     59374/83640    70%
     Info:               DP16KD:     101/    208    48%
@@ -49,11 +53,12 @@ seeds):
     Info:           TRELLIS_IO:     152/    365    41%
     Info:                 DCCA:      14/     56    25%
 
-Each seed took 19 to 22 minutes with the four seeds sharing the machine, of
-which 8.5 to 10.5 minutes went to the annealing part of placement and 4 to 5
-minutes to router2. Router2 started at 75,800 to 78,700 overused wires and
-reached zero in 70 to 99 passes. ``ecppack`` packed the configuration of seed 1
-into a bitstream (2,161,843 bytes) in 2 seconds; the bitstream is not kept.
+The routed seeds took 20 to 24 minutes each with the four seeds sharing the
+machine, of which 7.7 to 10.0 minutes went to the annealing part of placement
+and 5.6 to 7.4 minutes to router2. Router2 started at 75,500 to 76,800
+overused wires and reached zero in 78 to 120 passes. ``ecppack`` packed the
+routed configuration of commit f9ac2e1 (step 3 below) into a bitstream of
+2,161,843 bytes in 2 seconds; the bitstream is not kept.
 
 The picture shows seed 1 after routing. Channel units are white, band split
 green, the delay unit and scheduler cyan, the adder trees yellow, receive blue,
@@ -66,34 +71,33 @@ Worst paths
 
 .. code-block:: text
 
-    seed 1, clk_core, 12.52 ns
-      routing  3.11  Net beams.delays.valid_delay_..._LUT4_C_1_Z[2] (57,31) -> (92,54)
-      routing  8.25  Net beams.bus_select[127] (92,54) -> (52,11)
-      setup    0.00  beams.distribution[0].unit[15].decode.begin_pixel ... .M
-    seed 4, clk_core, 11.81 ns
-      beams.delays.line_begin -> lines.frame_open -> scheduler offset_now
-      (28-bit subtract) -> in_order compare -> scheduler.write_enable
-    seed 2, clk_core
-      beams.unit[20].channel_unit.multiplier_1 P13 -> product_1[13], 3.68 ns
-      of routing from the multiplier into the output adder
-    seed 2, clk_word[2], 8.47 ns
-      routing  7.59  Net rst_word[2] (65,19) -> (117,84)
-    seed 4, clk_tx, 9.06 ns
-      routing  8.67  Net transmit.copy (74,8) -> (81,53)
+    seed 4, clk_core, 11.39 ns
+      routing  3.74  Net beams.delays.valid_delay_..._LUT4_C_Z[2] (56,31) -> (92,59)
+      routing  6.35  Net beams.bus_select[127] (92,59) -> (10,6)
+      setup    0.00  beams.distribution[0].unit[3].decode.begin_pixel ... .M
+    seed 2, clk_core, 11.9 ns
+      beams.delays.line_begin (73,65) -> lines.frame_open ... (55,20), 3.40 ns
+      of routing, then the register file's read data
+    seed 1, clk_core, 10.6 ns
+      register_file.table_we -> detection.table_write decode (four LUT
+      levels) -> (66,6), 1.60 ns of routing on the last hop
+    seed 4, clk_word[1]
+      routing  8.98  Net rst_word[1] (71,19) -> the deserializers at the pins
+    seed 2, clk_tx
+      transmit.link reset release chain, 3.78 ns of routing on one hop
 
 The causes:
 
 - The load and pixel-start decodes ahead of the distribution copies are
   shared by synthesis, so the begin term of beam 0 and channel 31 drives the
   begin registers of all 32 units from one LUT in the middle of the die.
-- The line control and scheduler decide a buffer write in one cycle through
-  the delay unit's ``line_begin``, a 28-bit subtraction and a compare.
-- Multiplier outputs in the channel units reach their adders through crowded
-  routing.
+- The delay unit's ``line_begin`` reaches the line control and the register
+  file across the die in one cycle, and the table write decode of detection
+  takes four LUT levels before a long hop.
 - The word-domain resets start in the crossing reset beside the core and reach
   the deserializers at the pins in one cycle.
-- The transmit sequencer's shared registers reach logic on both pulser edges
-  in one cycle.
+- The transmit sequencer's link and shared registers reach logic on both
+  pulser edges in one cycle.
 
 Steps
 -----
@@ -108,6 +112,10 @@ channel units in tiers (first routed run)   1620385    55.5 - 73.4  111.7 - 143.
 reset on a global line, scheduler and
 delay unit in the middle
 \+ per-unit decode in the copies            f9ac2e1    79.9 - 84.7  105.9 - 133.0
+\+ decode behind the copies, parallel       1c1466c    not routed   not routed
+scheduler offsets (note 2)
+f9ac2e1 with parallel scheduler offsets     bfaf542    83.9 - 94.0  120.7 - 135.4
+(results above, seed 3 not routed)
 ==========================================  =========  ===========  ==============
 
 Note 1: a netlist of the changes of commits c2ea046 to c4db10d, synthesized
@@ -116,13 +124,19 @@ under other cell names), with the floorplan of c23b47a. Two of its seeds held
 the band split groups to their columns and two left them free, with no clear
 difference (93.1 and 83.3 MHz against 91.6 and 86.7 MHz).
 
+Note 2: the placer estimated ``clk_core`` at 69.8 to 87.2 MHz, against 68.0
+to 77.0 MHz for f9ac2e1, but router2 did not converge on any seed. The overused
+wires fell to between 371 and 3,564 and then rose again (2,023 to 4,143 when
+the runs were stopped after 21 to 69 passes). The decode behind the copies was reverted
+(commit bfaf542).
+
 In the first routed run the worst ``clk_core`` paths were a clock enable of
 the band split top level into all 43 lanes (14.5 ns), the delay bus
 (12 to 15 ns), decodes shared by all 32 channel units (12.7 ns) and router
 detours inside the channel unit regions; ``clk_tx`` was limited by the
 transmit reset (8.9 ns of general routing). The second step removed those. The
 decode change of the third step moved the shared decode ahead of the copies,
-where it now limits seed 1 and seed 3.
+where it limited seeds 1 and 3 of that step and seed 4 of the last.
 
 Earlier attempts
 ----------------
