@@ -173,14 +173,18 @@ became the flow of the first routed run.
 Next
 ----
 
-- Decode the pixel start and loads from each copy's own registered bus, or
-  have the delay unit register them a cycle early, so no decode is shared
-  across the die.
-- Register ``line_start`` and the line base between the line control and the
-  scheduler, and precompute the offset compare.
+- Have the delay unit register the load and begin selects a cycle early, so
+  that no decode sits between the delay unit and the copies (decoding behind
+  the copies kept router2 from converging).
+- Register ``line_begin`` between the delay unit, the line control and the
+  register file, and pipeline detection's table write decode.
 - Release the word-domain resets from a register beside each converter bank.
-- Give the transmit sequencer a copy of its shared registers on each pulser
-  edge.
+- Give the transmit sequencer a copy of its link and shared registers on each
+  pulser edge.
+- Find why router2 converges on some seeds and not on others of the same
+  netlist. The runs that diverged already used 1.22 to 1.23 million wires
+  when they were stopped, more than the 1.18 to 1.19 million of the runs that
+  finished since the floorplan of c23b47a.
 
 Not checked
 -----------
