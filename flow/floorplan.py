@@ -29,20 +29,22 @@ CENTRE_BOX = (55, 20, 76, 77)
 TABLE_PAIRS = [(3 * t + k, 3 * t + k + 3) for t in (0, 2, 4, 6, 8) for k in range(3)] + [(30, 31)]
 
 
+def columns(triple):
+    group = TRIPLE_GROUPS[triple]
+    return max(2, GROUP_START[group] - GROUP_MARGIN), min(124, GROUP_START[group] + GROUP_WIDTH - 1 + GROUP_MARGIN)
+
+
 def box(channel):
-    group = TRIPLE_GROUPS[channel // 3]
+    x0, x1 = columns(channel // 3)
     first, last = TIERS[channel % 3]
-    x0 = max(2, GROUP_START[group] - GROUP_MARGIN)
-    x1 = min(124, GROUP_START[group] + GROUP_WIDTH - 1 + GROUP_MARGIN)
     return x0, max(2, first - TIER_MARGIN), x1, min(93, last + TIER_MARGIN)
 
 
 def column_box(triple):
     # The band split group of a triple, with its lanes, over the whole height of the triple's
     # column group, beside its channel units.
-    group = TRIPLE_GROUPS[triple]
-    return (max(2, GROUP_START[group] - GROUP_MARGIN), 2,
-            min(124, GROUP_START[group] + GROUP_WIDTH - 1 + GROUP_MARGIN), 93)
+    x0, x1 = columns(triple)
+    return x0, 2, x1, 93
 
 
 def table_box(pair):

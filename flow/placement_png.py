@@ -40,22 +40,13 @@ UNITS = [
     ("adc.", (90, 140, 230)),
     ("detection.", (210, 110, 210)),
     ("transmit.", (230, 110, 90)),
+    ("", (150, 150, 150)),
 ]
-OTHER_LOGIC = (150, 150, 150)
 
 
-def unit_colour(name):
-    for prefix, colour in UNITS:
-        if name.startswith(prefix):
-            return colour
-    return OTHER_LOGIC
-
-
-def io_colour(name):
-    for prefix, colour in COLOURS:
-        if name.startswith(prefix):
-            return colour
-    return COLOURS[-1][1]
+def colour_of(name, table):
+    # Every table ends with an empty prefix, which matches any name.
+    return next(colour for prefix, colour in table if name.startswith(prefix))
 
 
 def main(routed, picture):
@@ -72,12 +63,12 @@ def main(routed, picture):
         kind = cell["type"]
         if kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
             owners = logic.setdefault((x, y), {})
-            colour = unit_colour(name)
+            colour = colour_of(name, UNITS)
             owners[colour] = owners.get(colour, 0) + 1
         elif kind == "TRELLIS_IO":
-            marks.append((x, y, io_colour(name), 1))
+            marks.append((x, y, colour_of(name, COLOURS), 1))
         elif kind in ("IOLOGIC", "SIOLOGIC"):
-            marks.append((x, y, io_colour(name), 0))
+            marks.append((x, y, colour_of(name, COLOURS), 0))
         elif kind in SPECIAL:
             marks.append((x, y, SPECIAL[kind], 1))
 
