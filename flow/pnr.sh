@@ -9,12 +9,14 @@ JSON=${JSON:-$BUILD/$TOP.json}
 THREADS=${THREADS:-4}
 # HEATMAP=prefix writes router2's congestion maps of every pass (--router2-heatmap).
 HEATMAP=${HEATMAP:-}
+# SDF=1 writes the routed delays as $BUILD/$TOP.sdf for flow/sta.py.
+SDF=${SDF:-}
 export CLOCK_ARRIVAL="$BUILD/${TOP}_clock_arrival.json"
 export PLACEMENT_DUMP="$BUILD/${TOP}_placed.json"
 export CROSSING_DUMP="$BUILD/${TOP}_crossings.json"
 export LONG_NETS="$BUILD/${TOP}_long_nets.json"
 
-nextpnr-ecp5 -q ${HEATMAP:+--router2-heatmap "$HEATMAP"} --85k --package CABGA381 --speed 8 \
+nextpnr-ecp5 -q ${HEATMAP:+--router2-heatmap "$HEATMAP"} ${SDF:+--sdf "$BUILD/$TOP.sdf"} --85k --package CABGA381 --speed 8 \
     --json "$JSON" \
     --lpf "$LPF" \
     --placer static \
