@@ -104,7 +104,12 @@ reset. After the restart ends, the divider leaves reset while the edge clock is
 still stopped, two oscillator periods later the edge clock starts, and two
 periods after that the converter is ready and its word reset begins to release.
 This starts the word clock in a fixed phase to the edge clock. Converter D has
-no divider, and its sequence also restarts whenever its PLL is out of lock.
+no divider, and its sequence also restarts whenever its PLL is out of lock. The
+lock is synchronized to ``clk_watchdog`` beside the PLL, so the restart and
+``rst_word[3]`` follow a lock loss two to three oscillator periods later. A
+loss shorter than one oscillator period (413 ns) can pass unseen. The word
+clock then runs on, and a converter whose frame lock or activity is disturbed
+by it is faulted by the front end, as on any other converter.
 
 Clock crossings
 ---------------
@@ -186,7 +191,7 @@ seen the release.
      - ``clk_tx``
      - fire permit
      - level
-     - ``permit_tx_cross.chain[0]`` or ``transmit.permit_cross.chain[0]``
+     - ``permit_tx_cross.chain[0]`` and ``transmit.permit_cross.chain[0]``
    * - ``clk_tx``
      - ``clk_core``
      - fire or refuse answer
@@ -306,6 +311,11 @@ seen the release.
      - memory PLL lock
      - level
      - ``resets.mem_lock_cross.chain[0]``
+   * - ``clocks.converter_d_pll`` LOCK
+     - ``clk_watchdog``
+     - converter D PLL lock, for its edge clock restart and ``rst_word[3]``
+     - level
+     - ``resets.d_lock_cross.chain[0]``
    * - ``clk_watchdog``
      - ``clk_core``
      - ``rst_core``: power-on, watchdog trip
@@ -347,11 +357,6 @@ seen the release.
      - ``rst_word[c]``: power-on, watchdog trip, register bit, edge clock start
      - reset
      - ``resets.word[c].word_reset.chain[0]``
-   * - ``clocks.converter_d_pll`` LOCK
-     - ``clk_word[3]``
-     - ``rst_word[3]``: converter D PLL lock
-     - reset
-     - ``resets.word[3].word_reset.chain[0]``
    * - ``clk_watchdog``
      - ``clk_ref``
      - reset of the activity toggle of ``clk_ref``
@@ -372,11 +377,6 @@ seen the release.
      - edge clock restart of converter ``c``, register bit
      - reset
      - ``clocks.start[c].sequencer.restart_hold.chain[0]``
-   * - ``clocks.converter_d_pll`` LOCK
-     - ``clk_watchdog``
-     - edge clock restart of converter D on a PLL lock loss
-     - reset
-     - ``clocks.start[3].sequencer.restart_hold.chain[0]``
    * - ``clk_watchdog``
      - ``eclk[0-2]``
      - edge clock stop of converters A to C
@@ -564,7 +564,7 @@ ends when both have happened, and from then on a memory PLL loss resets the
 ``clk_hram`` domains alone. Every domain reset releases three edges of its own
 clock later, so a domain whose clock does not run stays in reset; the core
 processing, ``clk_tx`` and the word logic behind the deserializers release
-three, one and one edges later again, through their reset trees (section
+three, two and one edges later again, through their reset trees (section
 Reset trees).
 
 Reset trees
@@ -581,10 +581,10 @@ synchronizer, so the whole domain leaves reset in one cycle, as it did from the
 synchronizer alone, and each hop of the release is a path of one cycle from
 one register to the few registers or the one region it feeds.
 
-A band split group's leaf resets every register of the group, of its lanes and
-of the channel units of its column group, the data registers included, so that
-these flip-flops share one control set in their floorplan region (floorplan
-note, Flip-flop control sets).
+A band split group's leaf resets every register of the group and of its
+lanes, and each channel unit has a leaf of its own for all of its registers,
+the data registers included, so that the flip-flops of each floorplan region
+share one control set (floorplan note, Flip-flop control sets).
 
 The ``clk_tx`` stages set asynchronously with the stage before them, so the
 pulsers clear without any clock. The core processing stages are plain
@@ -598,21 +598,31 @@ own ready flags, so no transfer is taken in those three cycles.
 Domain                        Depth   Stages, from the synchronizer
 ============================  ======  ==================================================================
 core processing               3       band split: the unit, each of the 11 groups, then one leaf per
-                                      group for its copies, its lanes (four, three in group 10) and the
-                                      channel units of its column group (three, two in group 10);
+                                      group for its copies and its lanes (four, three in group 10) and
+                                      one for each channel unit of its column group (three, two in
+                                      group 10);
                                       beamformer: the unit, each of the six copies of the delay bus,
                                       then the copy, and the scheduler, delay unit and adder trees
-                                      through two more stages of the unit; front end, line control,
-                                      detection, the ring's line input, the transmit sequencer's core
-                                      side and the top level's ``rst_core_processing``: three stages
-                                      each
-``clk_tx``                    1       the sequence registers and ``rst_tx``; each edge (channels 0 to
-                                      15 and the pulser I/O registers 0 to 31 on the top edge, 16 to 31
-                                      and 32 to 63 on the left edge, through ``rst_tx_edge``)
+                                      through two more stages of the unit; front end: the core side of
+                                      each converter's crossings through ``converter_stage`` (two
+                                      stages) and then ``converter_leaf[c]``, the rest through three
+                                      stages; line control, detection, the ring's line input, the
+                                      transmit sequencer's core side and the top level's
+                                      ``rst_core_processing``: three stages each
+``clk_tx``                    2       the sequence registers and the edge relays through ``tx_leaf``
+                                      (two stages, ``rst_tx``); the driver enable and its permit
+                                      synchronizer through ``enable_leaf`` (two stages); each edge
+                                      (channels 0 to 15 and the pulser I/O registers 0 to 31 on the
+                                      top edge, 16 to 31 and 32 to 63 on the left edge) through its
+                                      ``edge_stage`` and then one ``group_leaf`` for each group of four
+                                      channels, its copies, channels and eight pulser I/O registers
+                                      (``rst_tx_edge``)
 ``clk_word[c]``               1       the converter's word logic, its control crossing and its FIFO
-                                      write side, through ``rst_word_leaf`` of the front end, which
-                                      sets asynchronously; the deserializers keep ``rst_word[c]``
-                                      itself, released in the order of the edge clock start
+                                      write side, through ``rst_word_leaf`` of the front end, and the
+                                      gearboxes of lanes 0 to 3 and 4 to 7 through one copy each
+                                      (``lane_leaf[0]``, ``lane_leaf[1]``), all setting
+                                      asynchronously; the deserializers keep ``rst_word[c]`` itself,
+                                      released in the order of the edge clock start
 ============================  ======  ==================================================================
 
 nextpnr places only flip-flops with the same clock and the same reset net in
@@ -622,8 +632,11 @@ column groups left the static placer's strict legalisation unfinished on four
 seeds after 16 minutes (run p9 of ``runs/full-pnr``), while the netlist before
 the trees, with one reset net, legalised on three of the four seeds of run p7
 and on both seeds of the placement-only run p7-place. The leaves therefore
-follow the floorplan: one per column group of the band split and channel units,
-which is what the floorplan already keeps together. The same rule made the
+follow the floorplan regions: one for each band split group, which releases
+the group's triple, and one for each channel unit, which releases the unit's
+own region. A single leaf for a whole column group drove about 3,200
+flip-flops over the full height of the die, and its routes of up to 9.9 ns
+missed ``clk_core`` in the routed images. The same rule made the
 placer put stages that set asynchronously from one parent into one tile: in
 run p10 the first stages of the processing tree sat together in a corner of
 the die, 110 to 125 tiles from part of what they drive. Floorplan regions for
@@ -633,21 +646,21 @@ reset net of their own, which any tile of ``clk_core`` flip-flops without a
 reset can take, so the placer puts each beside what it drives.
 
 The units take their stages as ports (``rst_group`` of the band split,
-``rst_copy`` and ``rst_unit`` of the beamformer, ``rst_tx_edge`` of the
-transmit sequencer), so a unit still resets exactly with its inputs and
-its bench drives every leaf from one reset. The release of the domain comes
-three ``clk_core`` cycles (one ``clk_tx`` cycle) later than from the
-synchronizer alone. The register file samples ``rst_core_processing``, a leaf
-of the same depth, through a two-stage synchronizer that configuration and
-``rst_core`` set, so it never reports the processing as out of reset before
+``rst_copy`` and ``rst_unit`` of the beamformer, ``rst_converter`` of the
+front end, ``rst_tx_edge`` of the transmit sequencer), so a unit still resets
+exactly with its inputs and its bench drives every leaf from one reset. The
+release of the domain comes three ``clk_core`` cycles (two ``clk_tx`` cycles)
+later than from the synchronizer alone. The register file samples
+``rst_core_processing``, a leaf of the same depth, through a two-stage
+synchronizer that configuration and ``rst_core`` set, so it never reports the processing as out of reset before
 the units are, and reports the release two cycles after them: a write to
 tables 0 to 10 in those two cycles is refused with status 3.
 
 The pulser drives are cleared in every reset, because their I/O registers take
-their edge's leaf of the ``clk_tx`` tree (``rst_tx_edge``) on their
-asynchronous clear. During configuration the I/O registers
-hold their global-reset value of zero and the board pull-downs keep the pulser
-lines low.
+their channel group's leaf of the ``clk_tx`` tree (``rst_tx_edge``) on their
+asynchronous clear, and the driver enable takes ``enable_leaf``. During
+configuration the I/O registers hold their global-reset value of zero and the
+board pull-downs keep the pulser lines low.
 
 Register-bit resets
 -------------------

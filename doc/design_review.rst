@@ -20,7 +20,10 @@ band split group and its channel units, synchronous resets kept out of the LSR
 inputs, one control set per floorplan region), also made after its RTL by a
 reader who had no part in it. Rows 52 to 55 come from a review of the channel
 units' delay bus latches in distributed RAM, made after its RTL by a reader
-who had no part in it.
+who had no part in it. Rows 56 to 60 come from a review of the timing changes
+of run p24 (pipeline registers, register trees and reset leaves in every unit
+that the endpoint timing of run p23 named), also made after their RTL by a
+reader who had no part in them.
 Status is that of the commit the README names.
 
 .. list-table::
@@ -501,13 +504,13 @@ Status is that of the commit the README names.
        copies, which was among the longest of the image: about 1.0 to 1.5 ns
        more on the data and 1.5 to 2.5 ns on the selects.
      - major
-     - Open. Within one copy at most one beam loads in a cycle, so each copy
-       can carry one 57-bit slice selected before its register, which takes
-       the selector out of the units and three quarters of the wires out of
-       the copies. Not yet made; listed in the README.
-     - Routed runs p23 of ``runs/full-pnr``: ``clk_core`` 81.3 and 83.9 MHz
-       on seeds 1 and 2, with the delay bus copies and the front end on the
-       critical paths.
+     - Within one copy at most one beam loads in a cycle, so the trunk stage
+       of each copy selects the loading beam's 57-bit entry before its
+       register and the copy carries that entry alone. The units write it
+       without a selector, and only their write address is encoded from the
+       load bits, after the copy's own register beside the unit.
+     - Beamformer and channel unit benches, passed. Not yet routed; the
+       finding came from routed run p23 of ``runs/full-pnr``.
    * - 53
      - The Reset section said that only ``table_address`` keeps stale latch
        contents; an idle unit also reloads its multiplier operands and
@@ -531,4 +534,50 @@ Status is that of the commit the README names.
        the code has one per field.
      - minor
      - Both now say one memory per field.
+     - Review only.
+   * - 56
+     - With ``MUX_SETTLE`` at 0 the settle lasts one cycle, and the channels,
+       which now compare ``step`` through two copy levels four cycles late,
+       saw in the first FIRE cycle the step left from the previous transmit
+       (2118, or the step of an aborted one). A channel with delay 0 did not
+       fire, and after an abort a channel whose delay equalled the left step
+       fired twice.
+     - major
+     - ``step`` is cleared in SHIFT, so it is zero through every settle.
+     - Transmit unit testbench with transmit 0 (all delays 0) fired at a
+       settle of 0 after a complete transmit: failed before the fix, passed
+       after. The aborted case follows from the same clear and was not
+       simulated.
+   * - 57
+     - Synthesis merged several registers meant as copies placed apart with
+       the original, because only the copy carried ``keep``: ``pending`` of
+       the transmit link, ``tick`` of the word logic, the combine stage's read
+       strobe, final selection flag and ``running``, and the sequencer's
+       ``pair_start``. Behaviour was unchanged, but one register then drove
+       both places.
+     - minor
+     - The originals are kept as well.
+     - Synthesis of run p25; unit and top-level benches passed.
+   * - 58
+     - The clock and reset plan, the control note and code comments still
+       gave ``clk_tx`` one reset stage, one copy level of the sequence and
+       the old latch load bound (8b + 48); the timing table gave 89 cycles
+       from the last beam to ``line_busy`` falling.
+     - minor
+     - Corrected: two stages, two copy levels, 8b + 49, 91 cycles.
+     - Review only.
+   * - 59
+     - The crossing list named the two synchronizers of the permit as
+       alternatives, though both now always exist, with different resets.
+     - minor
+     - The row names both.
+     - Crossing check of the routed runs.
+   * - 60
+     - A loss of the converter D PLL's lock shorter than one oscillator
+       period (413 ns) can now pass the new synchronizer unseen, where it
+       used to restart converter D at once.
+     - minor
+     - Accepted and written in the clock and reset plan. A lasting loss acts
+       two to three oscillator periods later, far inside one PRI, and the
+       front end faults a converter whose frame lock or activity suffers.
      - Review only.

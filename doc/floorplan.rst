@@ -72,9 +72,10 @@ Region               Cells                                       Area
 The band split group of a triple feeds the buffers of the same three channels,
 so its outputs and its lanes' multipliers stay in the channel units' columns.
 The centre holds 15 block RAMs and 12 multipliers of the delay unit in the rows
-of groups 7 and 8. The six distribution copies of the delay bus are not
-constrained: regions for them made the placer's legalisation run for more than
-25 minutes without finishing.
+of groups 7 and 8. The delay bus reaches the units through a tree of two
+stages, a trunk and a copy for each tier and half, and neither is
+constrained: regions for the copies made the placer's legalisation run for
+more than 25 minutes without finishing.
 
 Two more kinds of region can be switched on with ``FLOORPLAN_PARTS`` (``word``
 and ``pulser``) but are off. ``word0`` to ``word3`` hold the release register
@@ -132,11 +133,11 @@ Three rules keep each region to one control set:
 - Synthesis keeps only the asynchronous resets of the RTL as LSR inputs and
   turns every synchronous reset or set back into logic ahead of the D input
   (``flow/synth.tcl``), which costs about 940 LUTs.
-- Every register of a band split group, of its lanes and of the channel units
-  of its column group takes the group's reset leaf, the data registers
-  included; only block RAM, distributed RAM and the multipliers' own
-  registers have no reset. A data register so reset holds zero until its first
-  load, which its users never read.
+- Every register of a band split group and of its lanes takes the group's
+  reset leaf, and every register of a channel unit takes the unit's own leaf,
+  the data registers included; only block RAM, distributed RAM and the
+  multipliers' own registers have no reset. A data register so reset holds
+  zero until its first load, which its users never read.
 - ``flow/floorplan.py`` constrains to a region only the flip-flops of the
   region's largest control set and leaves the others free.
 

@@ -354,7 +354,7 @@ unit, so it is refused when either is in reset.
 The beamformer, detection and the transmit sequencer each take a table write
 through a registered copy of the encoded write beside them, one ``clk_core``
 cycle after the register file issues it; each unit then decodes and registers
-it before its table (the pulse pattern table four cycles after the register
+it before its table (the pulse pattern table five cycles after the register
 file). None of this is visible at the bridge, whose reply follows later.
 
 Transmit pins

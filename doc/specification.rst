@@ -163,7 +163,7 @@ settle ends, fire step 0                   5.59 us         ``MUX_SETTLE + 1`` cy
 pulse at the pins (delay 0)                5.62 us         match, drive, output and I/O registers
 deepest echo at the array                  214.4 us        plus 208.8 us
 ``bb_valid`` of index 538                  215.7 us        sample ``16 x 538 + 15``, band split 14 cycles
-last beam, ``line_busy`` falls             216.4 us        89 cycles
+last beam, ``line_busy`` falls             216.5 us        91 cycles
 next command                               220.0 us        ``PRI``
 last record leaves detection               234.0 us        32 cycles, then 4 records of 520 bytes
 last byte taken by the bridge              about 251 us    2,080 bytes at one a ``clk_usb`` cycle
@@ -249,8 +249,8 @@ shifted mux pattern, a gate register forces the 64 pulser register inputs low,
 and the I/O registers follow on the next edge. The driver enable is the
 synchronized permit in its own I/O register. From the permit register's edge to
 every pulser off takes at most seven ``clk_tx`` cycles (43.75 ns), up to three
-for the synchronizer and one each for the gate, the gate's copy beside the
-pulser bank, the register input and the I/O register.
+for the synchronizer and one each for the gate in the edge relay, its copy for
+the channel group, the register input and the I/O register.
 
 A stopped oscillator also stops ``clk_tx`` and the PLL clocks that these paths
 use, so the watchdog on the internal oscillator clears the pulser registers

@@ -83,6 +83,22 @@ TABLE_PAIRS = [(3 * t + k, 3 * t + k + 3) for t in (0, 2, 4, 6, 8) for k in rang
 # converter A on the left edge (rows 50 to 83), B, C and D on the right edge (rows 20 to 41, 50 to
 # 83, and 14 to 92 over two banks).
 WORD_BOXES = [(1, 46, 6, 87), (120, 16, 125, 45), (120, 46, 125, 87), (120, 14, 125, 92)]
+# Crossing sources and first stages, part "crossing". A level synchronizer's first stage must sit
+# beside its source, and a reset synchronizer within one period of every source of its reset
+# (specification, Timing, section Clock crossings). The memory and converter D lock synchronizers
+# go to their PLL's corner. The watchdog trip and the power-on flag, the sources of every system
+# reset, go below the centre with the synchronizers they reset, where the register file that holds
+# the reset bits also sits. Each entry is a region of its own, so each holds one control set.
+RESET_BOX = (66, 78, 75, 86)
+CROSSING_CELLS = [("resets.mem_lock_cross.chain", (2, 86, 9, 93)),
+                  ("resets.d_lock_cross.chain", (116, 2, 124, 9)),
+                  ("pulser_watchdog.tripped", RESET_BOX),
+                  ("resets.power_on_done", RESET_BOX),
+                  ("resets.core_reset.chain", RESET_BOX),
+                  ("resets.processing_reset.chain", RESET_BOX),
+                  ("resets.tx_reset.chain", RESET_BOX)]
+CROSSING_CELLS += [("resets.word[%d].word_reset.chain" % c, RESET_BOX) for c in range(4)]
+
 # Transmit channels 0 to 15 drive the pulsers along the top edge (columns 69 to 121) and 16 to 31
 # those along the left edge (rows 11 to 44). The copies of the sequence registers and the delays
 # of each bank stay beside its pins, and the channel logic follows them. Holding the channel logic
@@ -129,10 +145,14 @@ def table_box(pair):
 
 
 # FLOORPLAN_PARTS picks the kinds of region, FLOORPLAN=none turns the floorplan off.
-PARTS = os.environ.get("FLOORPLAN_PARTS", "channel,table,triple,centre").split(",")
+PARTS = os.environ.get("FLOORPLAN_PARTS", "channel,table,triple,centre,crossing").split(",")
 
 
 def region_of(name):
+    if "crossing" in PARTS:
+        for index, (prefix, _) in enumerate(CROSSING_CELLS):
+            if name.startswith(prefix):
+                return "crossing%d" % index
     if "tree" in PARTS:
         match = TREE_GROUP.match(name)
         if match:
@@ -173,7 +193,8 @@ def bounds(region):
                         ("word", lambda converter: WORD_BOXES[converter]),
                         ("pulser", lambda side: PULSER_BOXES[side]),
                         ("leaf", leaf_box), ("bus", bus_box),
-                        ("edge", lambda side: PULSER_BOXES[side])):
+                        ("edge", lambda side: PULSER_BOXES[side]),
+                        ("crossing", lambda index: CROSSING_CELLS[index][1])):
         if region.startswith(kind):
             return where(int(region[len(kind):]))
     raise RuntimeError("floorplan: unknown region %s" % region)
@@ -257,7 +278,7 @@ if os.environ.get("FLOORPLAN", "units") != "none":
 
     expected = []
     for kind, count in (("channel", 32), ("table", 16), ("triple", 11), ("word", 4), ("pulser", 2), ("edge", 2),
-                        ("leaf", 11), ("bus", 6)):
+                        ("leaf", 11), ("bus", 6), ("crossing", len(CROSSING_CELLS))):
         if kind in PARTS or (kind == "edge" and "tree" in PARTS) or (kind == "word" and "wordlogic" in PARTS):
             expected += ["%s%d" % (kind, index) for index in range(count)]
     if "centre" in PARTS:

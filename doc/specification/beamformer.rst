@@ -19,9 +19,9 @@ A pixel goes through four steps:
    and the previous emission is at least 48 cycles old, the scheduler asserts
    ``emit``.
 3. The delay unit puts the pixel on the delay bus, beam ``b`` of channel ``k``
-   in emission cycle ``8b + k``. The bus reaches the channel units through the
-   distribution copies. Each unit latches its own entry of each beam and
-   processes the four beams at fixed cycles of the emission.
+   ``8b + k`` cycles after the first entry. The bus reaches the channel units
+   through the distribution copies. Each unit latches its own entry of each
+   beam and processes the four beams at fixed cycles of the emission.
 4. The trees sum each beam and the scheduler attaches the pixel, beam,
    transmit and invalid tags.
 
@@ -35,20 +35,23 @@ Channel buffers
 Each band of a channel has one DP16KD in 512 x 36 mode with one write port and
 one read port. An entry is ``I`` sign-extended to 18 bits in ``[35:18]`` and
 ``Q`` in ``[17:0]``. All 64 buffers are written in the same cycle from the held
-``bb_fund`` and ``bb_harm`` words, two cycles after ``bb_valid``. The scheduler
+``bb_fund`` and ``bb_harm`` words, four cycles after ``bb_valid``. The scheduler
 keeps the single write address for all of them, ``(bb_index - line_base) mod
 512``, so index ``k`` of a line is at address ``k mod 512``. The base is taken
 at ``line_start``, and a ``bb_valid`` in the same cycle as ``line_start``
-already uses the new base. The scheduler computes the offset and the order
-check below both from the new base and from the held one, and ``line_start``
-only picks the result, because it arrives late in the cycle.
+already uses the new base. ``bb_index`` and ``line_base`` arrive late in the
+cycle, so the write side runs two cycles behind them. The sample is registered
+first, its offset is formed in the next cycle against the held base, which by
+then holds the new base if the line started with the sample, and the order
+check below follows a cycle later. ``written`` and the late start are delayed
+to match, so every sample is treated as it would be in its own cycle.
 
 Alongside the address the scheduler keeps ``written``, the number of outputs of
 the current line in the buffers. It restarts at zero on ``line_start`` and
 becomes ``k + 1`` one edge before the distribution copies write index ``k``,
 saturating at 4095. A pixel may read index ``N`` only while ``N < written`` and
 ``N`` has not been overwritten by index ``N + 512``. The first read of a pixel
-comes 40 cycles after ``emit``, long after the write that ``written`` already
+comes 39 cycles after ``emit``, long after the write that ``written`` already
 counts.
 
 Only the next index of the line is written (``k = written``), or index 1 when
@@ -58,7 +61,7 @@ arrived. The band split produces consecutive indices, so this only catches a
 sample held across a reset of the core. On a late line (fault bit 1) every
 sample is taken, as before, and the line is marked invalid.
 
-The reads of one pixel end 69 cycles after ``emit``, so at most two writes land
+The reads of one pixel end 68 cycles after ``emit``, so at most two writes land
 between the emission and its last read. A write goes to an address that the
 pixel does not read unless the overwrite check below fails. The buffers are
 therefore marked ``no_rw_check`` so that synthesis adds no collision logic.
@@ -104,10 +107,11 @@ Delay bus
 The bus carries, for each beam, the fields of *Unit boundaries*, section *Delay
 bus*, with its own ``valid`` and ``channel``. The delay unit reads the four
 beams from separate emission buffers, beam ``b`` starting ``8b`` cycles after
-beam 0, so beam ``b`` of channel ``k`` is on the bus in emission cycle ``8b +
-k``. Cycle 0 is three cycles after ``emit`` at the delay unit and four at the
-channel units, behind the distribution copies. Emission cycles below are
-counted at the channel units. An emission lasts 56 cycles and emissions start
+beam 0, so beam ``b`` of channel ``k`` is on the bus ``3 + 8b + k`` cycles
+after ``emit``. Emission cycles below are counted at the channel units from
+four cycles after ``emit``, and the two register stages of the distribution
+tree bring that entry to its unit in emission cycle ``8b + k + 1``. An
+emission lasts 56 cycles and emissions start
 at least 48 cycles apart, so the last beams of one pixel share the bus with the
 first beams of the next. That is why each beam has its own ``valid`` and
 ``channel`` rather than one count for the whole bus.
@@ -138,57 +142,54 @@ Copy  Tier   Channels
 5     2      20, 23, 26, 29
 ====  =====  =============================
 
-A copy is one register stage of the bus fields that the units latch
-(``index``, ``frac``, ``phase``, ``weight_f`` and ``weight_h``, 228 bits) and
-of the write port (10 bits). It also holds five flip-flops of its own for each
-unit it feeds, the unit's ``bus_load[3:0]`` and ``bus_begin``. ``valid`` and
+Each copy takes the delay bus through a trunk register of its own, so the bus
+passes two register stages (delay unit, trunk, copy, unit). Within one copy at
+most one beam loads in a cycle, so the trunk selects the 57-bit entry of the
+loading beam (``index``, ``frac``, ``phase``, ``weight_f`` and ``weight_h``)
+before its register, and the trunk and the copy each carry one entry instead of
+the 228 bits of all four beams. The beamformer repeats the entry in all four
+slots of the unit's bus ports. The write port (10 bits) passes the copy alone.
+For each unit it feeds, the tree also holds the unit's ``bus_load[3:0]`` in the
+trunk and again in the copy, and its ``bus_begin`` in the copy. ``valid`` and
 ``channel`` of the bus are not copied. ``write_enable`` and the load and begin
 bits are cleared by the copy's leaf of the reset tree (``rst_copy``), and the
-other bits are not reset. The copies
-are placed by name
+other bits are not reset. The trunks and copies are placed by name
 (``distribution[k]``) between the centre of the die and their units, so each
-route from the delay unit and the scheduler to the units is cut in two, and
-each copy drives only the five or six units of its own tier and half.
+route from the delay unit and the scheduler to the units is cut, and each copy
+drives only the five or six units of its own tier and half.
 
-The load and begin bits are decoded from the delay unit's bus ahead of the
-copies, once for the whole bus. Beam ``b`` selects channel ``c`` when
-``valid[b]`` is high and its ``channel`` equals ``c``, and the copy of unit
-``c`` registers the four selects of ``c`` as its load bits and the beam 0
-select of channel 31 as its begin bit. They reach the unit in the same cycle
-as the data fields. The units used to decode ``valid`` and ``channel``
-themselves, and synthesis shared these identical terms between units. In the
-first routed image (``runs/full-pnr``) a single ``begin_pixel`` LUT drove
-units on both sides of the die, with 12.7 ns of routing on seed 1, and a shared
-term of the load decodes did the same on seed 2. Behind a copy each unit now
-has only its own flip-flops on these nets.
+The delay unit forms the load bits in registers aligned with the bus. Beam
+``b`` selects channel ``c`` when ``valid[b]`` is high and its ``channel``
+equals ``c``. The channel of each beam is decoded a stage earlier into a
+one-hot group (bits 4 and 3, with ``valid``) and a one-hot member (bits 2 to
+0), so each load bit is a gate of two registers. The trunk selects its entry
+from the load bits of its own units, and the load bits reach the unit in the
+same cycle as the entry. The begin bit is taken one cycle early, when beam 0
+carries channel 30, and passes the trunk and the copy, so it reaches the units
+in cycle 31, one cycle ahead of the entry of beam 0 for channel 31. The units
+used to decode ``valid`` and ``channel`` themselves, and synthesis shared these
+identical terms between units. In the first routed image (``runs/full-pnr``) a
+single ``begin_pixel`` LUT drove units on both sides of the die, with 12.7 ns
+of routing on seed 1, and a shared term of the load decodes did the same on
+seed 2. Behind a copy each unit has only its own flip-flops on these nets.
 
-Every unit sees the bus and its buffer writes one cycle later than the delay
-unit and the scheduler issue them. The copies delay all units alike, so the
-units stay in lockstep and the schedule below is unchanged. ``bb_fund`` and
-``bb_harm`` do not pass through the copies. They hold from ``bb_valid`` until
-the next ``bb_valid``, at least 48 cycles later, so they are still valid for
-the write two cycles after ``bb_valid``.
+Every unit sees the bus two cycles and its buffer writes one cycle later than
+the delay unit and the scheduler issue them. The tree delays all units alike,
+so the units stay in lockstep. ``bb_fund`` and ``bb_harm`` do not pass through
+the copies. They hold from ``bb_valid`` until the next ``bb_valid``, at least
+48 cycles later, so they are still valid for the write four cycles after
+``bb_valid``.
 
 The six copies have the same inputs, and synthesis merges such registers into
-one. Each copy's ``always_ff`` blocks therefore carry the ``keep`` attribute,
-because on the signal declaration it does not stop the merge. The same holds
-for the begin bits, which are equal in all 32 units. The load and begin bits
-also carry ``keep`` on their declaration. Without it synthesis drops the name
-of their nets, the begin flip-flops are named after a channel unit, and the
-floorplan, which finds the copies by name, misses them. For the same reason
-the unit's ``running`` and ``step`` registers carry ``keep``. Their names are
-otherwise lost and taken from a neighbouring net, which was the begin bit of
-the copy for unit 2.
-
-The decode ahead of the copies is still shared between copies, wherever it is
-written. In the synthesized beamformer 37 of its 164 LUT4 feed more than one
-copy, and the select of channel 31 on beam 0 feeds all 32 begin bits and the
-load bit of unit 31. Written inside a copy these LUTs took that copy's name,
-so the floorplan would have pinned a term that feeds all six copies into one
-copy's region. The decode is therefore written once, outside the copies, and
-its LUTs carry the name ``bus_select`` or a name in the delay unit. These paths
-start at the delay unit's bus registers and end at the copies, as the bus
-fields do.
+one. Each trunk's and copy's ``always_ff`` blocks therefore carry the ``keep``
+attribute, because on the signal declaration it does not stop the merge. The
+same holds for the begin bits, which are equal in all 32 units. The load and
+begin bits also carry ``keep`` on their declaration. Without it synthesis drops
+the name of their nets, the begin flip-flops are named after a channel unit,
+and the floorplan, which finds the copies by name, misses them. For the same
+reason the unit's ``running`` and ``step`` registers carry ``keep``. Their
+names are otherwise lost and taken from a neighbouring net, which was the begin
+bit of the copy for unit 2.
 
 Channel unit
 ------------
@@ -201,7 +202,7 @@ Port                      Dir   Width       Meaning
 ``write_fund``            in    34          ``{I[16:0], Q[16:0]}``
 ``write_harm``            in    34
 ``bus_load``              in    4           beam ``b`` carries this channel, one per beam
-``bus_begin``             in    1           beam 0 carries channel 31
+``bus_begin``             in    1           start the pixel (cycle 31)
 ``bus_index``             in    4 x 9       ``n``
 ``bus_frac``              in    4 x 8       ``f``
 ``bus_phase``             in    4 x 8       ``phi_f``
@@ -215,10 +216,12 @@ Port                      Dir   Width       Meaning
 ========================  ====  ==========  =================================================
 
 The unit holds one latch entry per beam (228 bits in all) and writes beam
-``b`` when ``bus_load[b]`` is high. Processing starts on ``bus_begin``, when
-beam 0 carries channel 31 (cycle 31), so all 32 units run the same schedule in
-the same cycles. Both are decoded by the distribution copies, in the cycle of the
-entry. The ``CHANNEL`` parameter names the unit in the simulation checks.
+``b`` when ``bus_load[b]`` is high. Processing starts on ``bus_begin`` in cycle
+31, one cycle before beam 0 of channel 31 reaches its unit, so all 32 units run
+the same schedule in the same cycles. The ``CHANNEL`` parameter names the unit
+in the simulation checks. With ``SLICED`` set, as in the beamformer, every slot
+of the bus ports carries the loading beam's entry. The unit testbench leaves it
+clear and drives each beam in its own slot.
 
 The latches are distributed RAM (``TRELLIS_DPR16X4``) with one synchronous
 write port and one asynchronous read port. ``index``, ``phase`` and the job
@@ -226,9 +229,9 @@ fields (``frac``, ``weight_f`` and ``weight_h``) are read for different beams,
 and each field is a memory of its own. At most one load bit is high in a cycle,
 because the beams of one emission reach channel ``k`` eight cycles apart and
 the next emission starts at least 48 cycles later. The loading beam is
-therefore the write address and selects its slice of the bus as the write
-data. A read in the cycle of a write to the same entry returns the old entry,
-as a register would.
+therefore the write address, and without ``SLICED`` it also selects its slice
+of the bus as the write data. A read in the cycle of a write to the same entry
+returns the old entry, as a register would.
 
 Schedule
 ~~~~~~~~
@@ -242,25 +245,27 @@ four cycles later. Both are ``dsp_mult`` instances, whose product is available
 two cycles after the operands are presented. Registers in the last column load
 at the end of the cycle. For the harmonic job, add 4 to every cycle.
 
-=====  =====================  =====================  =====================  ==========================================
+=====  =====================  =====================  =====================  ====================================================
 Cycle  Latch read             Multiplier 0 operands  Multiplier 1 operands  Loaded
-=====  =====================  =====================  =====================  ==========================================
-J - 5  ``n``                                                                read address ``n``
-J - 4                                                                       read address ``n + 1``
-J - 3                                                                       ``b0`` = buffer word ``n``
-J - 2  ``phi``                                                              ``b1``, table address (cos)
-J - 1                                                                       ``A = (b1 - b0).Q``
-J      ``f``, ``phi``, ``w``  ``A x f``                                     ``A = w``, table address (sin), table word
-J + 1                         ``w x cos``                                   ``A = (b1 - b0).I``
-J + 2  ``f``, ``w``           ``A x f``                                     ``Qi``, ``A = w``, table word
-J + 3                         ``w x sin``                                   ``pc``
+=====  =====================  =====================  =====================  ====================================================
+J - 6  ``n``                                                                read address ``n``
+J - 5                                                                       read address ``n + 1``
+J - 4                                                                       ``b0`` = buffer word ``n``
+J - 3                                                                       ``b1``
+J - 2  ``phi``                                                              difference ``(b1 - b0).Q``, table address (cos)
+J - 1  ``f``, ``w``                                                         ``A = (b1 - b0).Q``, fraction ``f``, weight ``w``
+J      ``phi``                ``A x f``                                     ``A = w``, difference ``(b1 - b0).I``,
+                                                                            table address (sin), table word
+J + 1  ``f``, ``w``           ``w x cos``                                   ``A = (b1 - b0).I``, fraction, weight, low ``b0.Q``
+J + 2                         ``A x f``                                     ``Qi``, ``A = w``, table word
+J + 3                         ``w x sin``                                   ``pc``, low ``b0.I``
 J + 4                                                ``Qi x pc``            ``Ii``
 J + 5                                                ``Ii x ps``            ``ps``
 J + 6                                                ``Qi x ps``            previous = ``Qi pc``
 J + 7                                                ``Ii x pc``            ``oQ`` = previous + ``Ii ps``
 J + 8                                                                       previous = NOT ``Qi ps``
 J + 9                                                                       ``oI`` = ``Ii pc`` + previous + 1
-=====  =====================  =====================  =====================  ==========================================
+=====  =====================  =====================  =====================  ====================================================
 
 ``A`` is the multiplier 0 operand register. Each band has its own pair of
 sample registers ``b0`` and ``b1``, loaded straight from its buffer, because
@@ -268,15 +273,20 @@ the block RAM's clock-to-output (4.26 ns) leaves no room for a multiplexer
 before a register at 160 MHz. The registers keep 17 bits of ``I`` and of
 ``Q`` and drop the sign copies in bits 35 and 17. One read address serves both
 buffers, so the harmonic buffer is read four cycles after the fundamental one.
-Its pair is loaded at ``J + 1`` and ``J + 2`` and last read at ``J + 8``, and
-the fundamental pair is last read at ``J + 4`` and reloaded at ``J + 5``.
+Its pair is loaded at ``J`` and ``J + 1`` and last read at ``J + 7``, and the
+fundamental pair is last read at ``J + 3`` and reloaded at ``J + 4``.
 
-The multiplexer that picks one half of ``b0`` for a difference in the odd
-cycles picks the half that the interpolation adder needs in the even cycles,
-so ``b0.Q`` and ``b0.I`` reach the adder from the sample registers with no
-register of their own. ``Ii`` and ``Qi`` lie between ``b0`` and ``b1`` and are
-kept in 17 bits. The table word register is cleared in the cycles in which
-``f`` is the multiplier 0 operand, so that the two meet in an OR gate.
+One multiplexer picks the half of ``b0`` for the differences and for the
+interpolation adder. The selected half (low) and the difference ``b1 -
+b0`` are registered in every cycle, a cycle ahead of their use, so the band and
+half selectors and the subtraction stay off the multiplier operand paths.
+``Ii`` and ``Qi`` lie between ``b0`` and ``b1`` and are kept in 17 bits. The
+fraction and the weight are likewise read from the latches a cycle early into
+registers of their own, and the fraction register holds zero in the cycles in
+which the table word is the multiplier 0 operand. The table word register is
+cleared in the cycles in which ``f`` is the operand, so that the two meet in
+an OR gate. Every select and load enable of the unit is a register decoded
+from the next step, so the step counter drives only these registers.
 
 Multiplier 1 takes the two terms of each output in adjacent cycles, so one
 34-bit register and one adder form both outputs. The register loads every
@@ -296,23 +306,26 @@ from 44 to 75.
 Latch lifetime
 ~~~~~~~~~~~~~~
 
-Unit ``k`` loads beam ``b`` at the end of cycle ``8b + k``. The next emission
-starts at least 48 cycles later, so the next load of beam ``b`` is at the end
-of cycle ``48 + 8b + k`` or later. In every unit the latch of beam ``b``
-therefore holds the entry of the current pixel from cycle ``8b + 32`` to cycle
-``8b + 48``. The unit reads it from ``J - 5 = 35 + 8b`` (the buffer address of
-the fundamental job) to ``J + 6 = 46 + 8b`` (the last weight of the harmonic
-job). With the job start ``P = 40`` the condition is ``P - 5 >= 32`` and
-``P + 6 <= 48``, so ``P`` may lie in 37 to 42. We take 40, which leaves three
-cycles at the start and two at the end.
+Unit ``k`` loads beam ``b`` at the end of cycle ``8b + k + 1``, behind the
+distribution tree, so the latest load is at the end of cycle ``8b + 32``. The
+next emission starts at least 48 cycles later, so the next load of beam ``b``
+is at the end of cycle ``49 + 8b + k`` or later. In every unit the latch of
+beam ``b`` therefore holds the entry of the current pixel from cycle
+``8b + 33`` to cycle ``8b + 49``. The unit reads it from ``J - 6 = 34 + 8b``
+(the buffer address of the fundamental job) to ``J + 5 = 45 + 8b`` (the last
+weight of the harmonic job). With the job start ``P = 40`` the condition is
+``P - 6 >= 33`` and ``P + 5 <= 49``, so ``P`` may lie in 39 to 44. We take 40,
+which leaves one cycle at the start and four at the end.
 
 An assertion in the channel unit counts the loads of each beam and the pixels
 begun, and fails when a latch field is read while its beam has been loaded
 more or fewer times than the pixel being processed. A second assertion fails
-when two load bits are high in one cycle. With processing begun four
-cycles early it fails in unit 31 (index of beam 0 read before its load), and
-with processing begun three cycles late in unit 0 (weight of beam 0 read after
-the next load).
+when two load bits are high in one cycle. With the previous schedule, whose
+margins were three cycles at the start and two at the end, the first assertion
+failed with processing begun four cycles early in unit 31 (index of beam 0
+read before its load) and with processing begun three cycles late in unit 0
+(weight of beam 0 read after the next load). These runs have not been
+repeated with the present schedule.
 
 Phasor tables
 ~~~~~~~~~~~~~
@@ -344,7 +357,11 @@ to ``pixel_count - 1`` in order:
   its ``need_index`` and ``least_index``, one cycle late.
 - A pixel is emitted when its slot is complete, the previous emission began at
   least 48 cycles before, and ``written > need_index``. The result therefore
-  does not depend on when the samples arrived.
+  does not depend on when the samples arrived. ``emit`` is a gate of five
+  registers, and the data check is formed a cycle ahead from ``written`` as it
+  will be after the edge. The check also needs ``emit_ready`` in the two cycles
+  before, so a pixel that waits for its slot is emitted two cycles after
+  ``emit_ready`` rises.
 - At emission the pixel is checked for ``written > least_index + 510``. This
   flags a sample that may be overwritten before it is read (see Depth margin).
   The pixel is still produced.
@@ -392,8 +409,8 @@ Line timing
 -----------
 
 From ``emit`` in cycle ``G``, beam ``b`` leaves on ``bf_valid`` in cycle ``G +
-63 + 8b``. When a pixel waits for data, ``emit`` comes two cycles after the
-``bb_valid`` of index ``need_index``, so its last beam leaves 89 cycles (0.742
+63 + 8b``. When a pixel waits for data, ``emit`` comes four cycles after the
+``bb_valid`` of index ``need_index``, so its last beam leaves 91 cycles (0.758
 us) after that ``bb_valid``.
 
 The delay unit finishes a pixel 75 cycles after its job starts and starts a
@@ -401,7 +418,7 @@ job every 44 cycles at most, so from pixel 1 of a line the slots fill faster
 than the scheduler empties them. Pixel 0 is ready 76 cycles after
 ``line_start``. At 16 cm a line needs about 520 samples (207.8 us of two-way
 time and the filter lag). The last of them reaches the buffers about 208.5 us
-after time zero of the line and the last beam leaves 0.742 us later, inside the
+after time zero of the line and the last beam leaves 0.758 us later, inside the
 220 us transmit period. The 512 pixels take 204.8 us at 48 cycles each, less
 than the 208 us over which their samples arrive, so the line is paced by the
 data.
@@ -430,7 +447,12 @@ inputs), and
 counted the cells of each block in the flattened netlist by their names and
 source attributes. A CCU2C holds two LUT4. Per-unit figures are one
 thirty-second of the 32 units. The table was taken before the latches moved
-into distributed RAM (see below), and no DPR16X4 was used then.
+into distributed RAM (see below), and no DPR16X4 was used then. It also
+predates the trunk stage of the distribution tree and the registers that the
+scheduler, the delay unit and the channel unit took for timing closure
+(sections Channel buffers, Distribution copies and Schedule). The beamformer
+has not been synthesized again since, so every figure in this section is from
+before them.
 
 ===============================  ======  =====  ======  ===  ===
 Block                            LUT4    CCU2C  FF      EBR  DSP
@@ -446,14 +468,17 @@ About 180 LUT4 of the scheduler and result tags and the 164 LUT4 of the load
 and begin decode carry no block name and are counted only in the total. CCU2C
 cells take the names of their outputs, so they are counted by source file. The
 channel unit synthesized alone gives 413 LUT4, 44 CCU2C, 609 FF, no PFUMX, 2
-DP16KD and 2 MULT18X18D. The scheduler's parallel offsets (see *Channel
-buffers*) came after this count and add 14 CCU2C.
+DP16KD and 2 MULT18X18D. The scheduler's parallel offsets, which came after
+this count and added 14 CCU2C, have since given way to its sample pipeline.
 
-Each copy keeps all of its flip-flops under its own name (``distribution[k]``),
-238 for the bus fields and the write port and five for each of its units, so
-258 to 268 per copy. The netlist holds 32 begin and 128 load flip-flops, each
-in the copy of its unit, and no LUT4 behind the copies is driven by the load or
-begin bits of more than one unit.
+In that netlist each copy kept all of its flip-flops under its own name
+(``distribution[k]``), 238 for the bus fields and the write port and five for
+each of its units, so 258 to 268 per copy. The netlist held 32 begin and 128
+load flip-flops, each in the copy of its unit, and no LUT4 behind the copies
+was driven by the load or begin bits of more than one unit. By the RTL a copy
+with its trunk now holds 125 flip-flops for the two entries, the write port and
+the trunk's begin bit, and nine for each of its units (eight load bits and the
+begin bit), so 161 to 179 per copy and 1,038 for all six.
 
 Moving the load and begin decode from the units into the copies took the
 beamformer from 15,365 LUT4 and 29,557 FF to 15,280 LUT4 and 29,573 FF. Each
@@ -506,8 +531,9 @@ MULT18X18D       2          2
 ===============  =========  ===============
 
 The FF count falls by exactly the 228 latch bits, 7,296 over the 32 units.
-The 4:1 read multiplexers are gone, but the write data now passes a 4:1
-multiplexer of the bus slices, so the LUT4 count rises by 28. With
+The 4:1 read multiplexers are gone, but the write data passed a 4:1
+multiplexer of the bus slices, so the LUT4 count rose by 28. In the beamformer
+the trunk stage now makes that selection, once per copy. With
 ``synth_ecp5 -nowidelut`` the unit goes from 432 to 460 LUT4, with the same
 FF, CCU2C and DPR16X4 counts. The beamformer has not been synthesized again
 since the change.
@@ -542,8 +568,8 @@ The whole beamformer (static placer, seed 1) placed with an estimated 96.5 MHz
 before routing, with a spread of negative slack down to -4.1 ns at 160 MHz.
 Its routed figure and critical path are not yet recorded here. In that run the
 delay bus reached all 32 units from one set of registers. It now reaches them
-through the distribution copies, which have not been through a routed run of
-the beamformer alone.
+through the distribution tree, which has not been through a routed run of the
+beamformer alone.
 
 Reset
 -----
@@ -553,20 +579,20 @@ cycle (clock and reset plan, section Reset trees): ``rst_core`` for the
 scheduler, the delay unit and the adder trees, ``rst_copy[k]`` for copy ``k``
 of the delay bus and ``rst_unit[c]`` for channel unit ``c``. Below, ``rst_core``
 stands for all three. It clears the scheduler (no line, ``line_busy`` low, ``written``
-zero, no pixel pending, fault flags clear), the delay unit's slots, jobs and
-emission, the load, begin and write enable bits of the distribution copies, the
-processing sequencers of the channel units and the valid pipelines of the
-trees, so ``bf_valid`` is low throughout reset and after it.
-Buffer contents, the multipliers' own registers and the scheduler's and delay
-unit's datapath registers are not reset. The datapath registers of the
-channel units are cleared by ``rst_unit[c]``, which is the reset leaf of their
-band split group, only so that they share one control set with the group
-(floorplan note, Flip-flop control sets); no result depends on it. The latches
-are distributed RAM and are not reset. Until its first loads a unit's latches
-keep their old contents (unknown in simulation). An idle unit sits at step 46
-and reloads ``table_address`` from ``phase[1]``, its multiplier operands from
-``weight_h[0]`` and ``frac[0]`` and, after a pixel, ``read_address`` from
-``index[1]`` in every cycle, and the first jobs of a pixel read entries of
+zero, no pixel pending, its sample pipeline empty, fault flags clear), the
+delay unit's slots, jobs and emission, the load, begin and write enable bits of
+the distribution trunks and copies, the processing sequencers of the channel
+units and the valid pipelines of the trees, so ``bf_valid`` is low throughout
+reset and after it. Buffer contents, the multipliers' own registers and the
+delay unit's datapath registers are not reset. The datapath registers of the
+channel units are cleared by ``rst_unit[c]``, the unit's own leaf below the
+stage of its band split group, only so that the unit's region holds one
+control set (floorplan note, Flip-flop control sets); no result depends on it.
+The latches are distributed RAM and are not reset. Until its first loads a
+unit's latches keep their old contents (unknown in simulation). An idle unit
+sits at step 46 and reloads ``table_address`` from ``phase[1]``, its weight
+register and multiplier 0 operand from ``weight_h[0]`` and ``read_address``
+from ``index[1]`` in every cycle, and the first jobs of a pixel read entries of
 later beams before their loads, but all of these reach only registers whose
 results are overwritten before the next ``out_valid``. No stale
 sample is ever read, because a pixel reads only indices below ``written``,

@@ -41,7 +41,7 @@ Module port                             Connected to
 ``line_control`` ``rst_core``           a leaf of the processing reset tree
 ``transmit_sequencer`` ``rst_core``     a leaf of the processing reset tree
 ``transmit_sequencer`` ``rst_tx``       ``rst_tx``, a leaf of the ``clk_tx`` reset tree
-``transmit_sequencer`` ``rst_tx_edge``  one leaf of the ``clk_tx`` reset tree per edge
+``transmit_sequencer`` ``rst_tx_edge``  a ``clk_tx`` reset leaf per group of four channels
 ``usb_bridge`` ``rst_usb``              ``rst_usb``
 ``usb_bridge`` ``rst_core``             ``rst_core``
 ``usb_bridge`` ``clk_stream``           clock of the line record source (``clk_hram``, the ring)
@@ -180,11 +180,14 @@ Channel ``c`` plays ``PAT[j]`` at ``j = s - TD[t][c]`` for
 ``0 <= j < PULSE_LENGTH``, as the datapath specification defines. Outside that
 window both of its outputs are low, and a ``PULSE_LENGTH`` of 0 fires nothing.
 Every channel sees the same pipeline, so the delays between channels are exact
-to the ``clk_tx`` cycle. The channels of each pulser bank (0 to 15 on bank 1, 16 to 31
-on bank 7) read the step counter, the gate and the pulse settings through copy
-registers of their own, one cycle late, so the sequence logic reaches neither
-bank in the same cycle as the other. The pins then differ only by their routed delays,
-which the top level keeps within 1 ns.
+to the ``clk_tx`` cycle. The channels of each pulser bank (0 to 15 on bank 1,
+16 to 31 on bank 7) read the step counter, the gate and the pulse settings
+through two levels of copy registers, a relay for each edge placed on the way
+and a copy for each group of four channels beside its pulsers, so no register
+reaches both banks or a whole bank in one cycle. The step counter runs one
+cycle ahead of the channels' view, which makes up for the second level. The
+pins then differ only by their routed delays, which the top level keeps within
+1 ns.
 
 The line's time zero is the tick of its command. The pulse for ``s = 0``
 leaves the pins 35 ``clk_core`` cycles plus 2 or 3 ``clk_tx`` edges plus
@@ -197,9 +200,9 @@ The transmit side is busy for ``2644 + S`` cycles (18.5 us at ``S = 320``), so
 a PRI shorter than about 48 samples has every second command refused.
 
 ``PULSE_LENGTH`` and ``MUX_SETTLE`` cross from ``clk_core`` without a
-synchronizer. They are sampled when a request is fired, and the register file
-accepts writes to them only while imaging is disabled, which holds the permit
-low, so they never change near a fired request.
+synchronizer. They are sampled one ``clk_tx`` cycle after a request is fired,
+and the register file accepts writes to them only while imaging is disabled,
+which holds the permit low, so they never change near a fired request.
 
 Tables
 ~~~~~~
@@ -211,6 +214,10 @@ written on ``clk_core`` and read on ``clk_tx`` every step. The register file
 accepts writes to these tables only while ``transmit_stopped`` is high, which
 requires the core side idle (no command being prepared or waiting for its
 answer) and the transmit side idle, so no table is written while it is read.
+A pattern write is registered in the sequencer, again in the edge's relay and
+again beside the channel group, and reaches the LUT RAM three ``clk_core``
+cycles after the table bus. A command accepted after it is prepared for 35
+cycles before its request, so it always finds the new pattern.
 
 Reading the delay and mux tables on ``clk_core`` keeps block RAM output
 timing off ``clk_tx``. Without an output register, which synthesis does not
@@ -221,7 +228,8 @@ Stopping
 
 The transmit side stops at once when the synchronized permit or the crossing's
 ready register is low: the sequence returns to idle, ``hvmux_clk`` and
-``hvmux_latch`` go low, and a register that gates all pulsers falls. In
+``hvmux_latch`` go low, and the gate registers of the edge relays fall,
+followed one cycle later by their copies beside the channel groups. In
 ``rst_tx`` every pulser register and ``hvmux_clear_n`` are cleared
 asynchronously.
 
@@ -259,13 +267,13 @@ core processing reset asserted             at most 6 ``clk_tx`` edges, 37.5 ns
 =========================================  =========================================
 
 The first row counts two synchronizer stages and one more for a metastable
-first stage, the gate register, its copy for the pulser edge, ``pulser_d`` and
-the I/O register. The last row counts the
-transmit side's ready register, one more edge for a reset inside its setup
-time, the gate register, its edge copy, ``pulser_d`` and the I/O register. The
-transmit testbench drops the permit and asserts the processing reset in the
-middle of a pulse and checks every pin low by these bounds. Every row is far inside one PRI of
-220 us. The front end's own detection time (1 us for a lost
+first stage, the gate register in the edge relay, its copy for the channel
+group, ``pulser_d`` and the I/O register. The last row counts the transmit
+side's ready register, one more edge for a reset inside its setup time, the
+relay's gate register, the group's copy, ``pulser_d`` and the I/O register.
+The transmit testbench drops the permit and asserts the processing reset in the
+middle of a pulse and checks every pin low by these bounds. Every row is far
+inside one PRI of 220 us. The front end's own detection time (1 us for a lost
 clock) comes before the second row.
 
 Bridge
@@ -379,7 +387,10 @@ Resources and timing
 
 Each module was synthesized alone (``synth_ecp5 -nowidelut``) and placed and
 routed out of context on the LFE5U-85F, speed grade 8, with ``clk_tx`` at
-213.33 MHz and the other clocks at 160 MHz.
+213.33 MHz and the other clocks at 160 MHz. The transmit sequencer and the line
+control have since taken registers for timing closure (in the sequencer the
+second copy level, the rotating mux field and the registered window counts),
+and their rows below are from before them.
 
 ======================  ==========  =====  ===  ==========================================================
 Module                  LUT cells   FFs    EBR  Fmax in MHz, seeds 1 to 4 (transmit) or 1 to 3 (others)

@@ -162,14 +162,15 @@ Step    Point table                   Scalar table                  Origin table
 11-42   ``EX, EZ`` of channel k       ``ES`` of channel k
 ======  ============================  ============================  ==============================
 
-Data come back three steps after their address. Each beam loads its line
-origin (pixel 0) or adds its line step (other pixels) to its position
-registers ``X`` and ``Z`` (27-bit Q10.16), and the context takes
+Data come back three steps after the step that forms their address. Each beam
+loads its line origin (pixel 0) or adds its line step (other pixels) to its
+position registers ``X`` and ``Z`` (27-bit Q10.16), and the context takes
 ``xp = X[25:8]`` and ``zp = Z[25:8]``. The position therefore advances once
 per job, and every job of a line is emitted.
 
-Stage ``s`` below counts from the cycle in which a table address is in the
-block RAM, for the item issued at that step.
+Stage ``s`` below counts from the cycle after the step that issues the item.
+The table address goes to the block RAM in that step without a register, and
+the data reach the beams through two registers after the block RAM's own.
 
 =======  ================================================================
 Stage    Work
@@ -187,8 +188,10 @@ Stage    Work
 24       ``r``, and ``r_tx + TLAT`` and ``r_tx + TLAT + 288`` from item 0
 25       ``r`` plus these sums
 26       ``n``, ``f`` and ``phi_f`` written to the position buffer,
-         ``N`` into the index range
-27-29    index range per beam, per pair of beams, for the pixel
+         ``N`` into the index range of its beam
+27       index range of each beam, copied to the centre of the unit
+28       the four beam ranges compared at once
+29       index range of the pixel
 =======  ================================================================
 
 Multiplier schedule
@@ -234,9 +237,12 @@ Position and phase
 ``D = max(0, r_tx + r + TLAT)`` is negative exactly when ``r_tx + r + TLAT``
 is, and then ``P = 288``. ``n = P[16:8]``, ``f = P[7:0]`` and ``phi_f =
 D mod 256``. The harmonic phase is not stored, because the channel units
-derive it by wiring. The read index range runs one comparison level per cycle
-(per beam over the channels, then pairs, then the four beams) and is stored
-with the slot when it completes.
+derive it by wiring. Each beam keeps the running range of its read index
+beside its own position registers, with its own registered copies of the
+latencies and of the range strobes. The four ranges are then copied to the
+centre of the unit without logic and compared at once, each pair in parallel
+with a one-hot pick of the first largest and smallest value, and the range is
+stored with the slot when it completes, three cycles after the last position.
 
 The phasor lookups are no longer in this unit. The channel units read
 ``COS256`` from block RAMs shared by pairs of units (*Beamformer*, section
@@ -246,8 +252,12 @@ Tables and buffers
 ------------------
 
 All memories are DP16KD with one write port and one read port, so table writes
-never take a read cycle. The read data are registered once more outside the
-block RAM.
+never take a read cycle. The point, scalar and origin tables take their read
+address without a register, and their data pass two registers outside the
+block RAM, one beside the table and then a copy for each beam and one for the
+job sequencer. The beams lie along the block RAM rows, so each takes its own copy
+rather than one broadcast into its adders and multipliers. The other memories
+have one output register outside the block RAM.
 
 ==============  ==========  ============================================  ==================
 Memory          Shape       Contents (word address)                       Reads per pixel
@@ -265,9 +275,10 @@ position, x4    128 x 25    ``{n, f, phi_f}`` of one beam, entry          32 per
 ==============  ==========  ============================================  ==================
 
 Every beam reads both windows for every channel, four 32-bit reads per cycle,
-so each beam has its own copy. Every table write goes to all four. The element
-and transmit coordinates share the point table because the transmit origin is
-read in the one issue cycle in which no element is read. The line step and the
+so each beam has its own copy. Every table write goes to all four, through a
+registered copy of the write beside each. The element and transmit coordinates
+share the point table because the transmit origin is read in the one issue
+cycle in which no element is read. The line step and the
 group words use the same table in the setup steps. The line origin has its own
 block RAM so that the setup fits in nine steps. Each 18-bit value comes from
 bits ``[17:0]`` of its register word. A table with two words per entry keeps
@@ -277,7 +288,8 @@ with lane enables.
 A channel entry is 57 bits, wider than one 36-bit port, so each beam has two
 emission buffers, written at different stages of the job and read with one
 address. Each beam reads its own slot entry in a different cycle from the other
-beams, so the four beams cannot share a buffer. Every entry has a single
+beams, so the four beams cannot share a buffer. Each beam's pair of buffers
+takes its own registered copies of the write strobes. Every entry has a single
 writer per pixel and the slot protocol above keeps a job out of a slot until
 the last read, so no read meets a write of the same entry.
 
@@ -286,7 +298,10 @@ Resources
 
 Synthesis of the unit alone with the settings of the project flow
 (``read_slang -D ECP5_DSP`` and ``synth_ecp5 -nowidelut``), and nextpnr out of
-context for the COMB count. A CCU2C holds two LUT4.
+context for the COMB count. A CCU2C holds two LUT4. The figures of this section
+predate the per-beam copies of the table data, latencies, write strobes and
+index ranges and the registered address decode, and have not been measured
+again.
 
 ======================  ==========  ==========  ======================
 Resource                This unit   Before      Budget (requirements)
@@ -339,8 +354,8 @@ Table writes while imaging
 
 The unit takes a table write in every cycle outside reset and never stalls
 for it. The write reaches the block RAM on the second clock edge after
-``table_we``. Jobs in progress go on and may use old values, new values or a
-mix, and a read of the entry being written in the same cycle returns undefined
-data (no bypass is built). Up to four pixels computed before the write may be
-emitted after it. We propose that the register file refuses table writes while
+``table_we``, and on the third for the window tables. Jobs in progress go on
+and may use old values, new values or a mix, and a read of the entry being
+written in the same cycle returns undefined data (no bypass is built). Up to
+four pixels computed before the write may be emitted after it. We propose that the register file refuses table writes while
 imaging is enabled, so that every line of a frame uses one set of tables.

@@ -52,7 +52,9 @@ Port                    Dir   Width  Meaning
 
 A byte is transferred in every cycle in which ``rec_valid`` and ``rec_ready``
 are both high. Once ``rec_valid`` is high, the byte and ``rec_first`` hold
-until the transfer.
+until the transfer. ``rec_valid``, ``rec_data`` and ``rec_first`` leave from
+registers, and ``rec_ready`` ends at that output stage and its skid entry of
+one byte, so the stages before it see a registered ready.
 
 Pipeline
 --------
@@ -76,9 +78,11 @@ cycle. A beam accepted in cycle ``c`` into an empty queue therefore has its
 pixel written into the line store at the end of cycle ``c + 27``. Every beam
 waiting ahead of it in the queue adds two cycles. When the last pixel of a
 line has been written, its record starts on ``rec_valid`` five cycles later if
-the reader is idle and ``rec_ready`` is high, so the first header byte appears
-32 cycles after the line's last beam was accepted. The reader then sends one
-byte per cycle and leaves one idle cycle between records.
+the reader has been idle for a cycle and ``rec_ready`` is high, so the first
+header byte appears 32 cycles after the line's last beam was accepted. Such a
+reader issues header byte 0 (``0xA5``) together with the descriptor, which
+makes up for the cycle of the output stage. The reader then sends one byte per
+cycle and leaves one idle cycle between records.
 
 The beam queue drains four beams in eight cycles. The beamformer delivers at
 most four beams per pixel and at least 48 cycles per pixel, so the queue never
@@ -162,7 +166,9 @@ Frame-end records
 The line controller pulses ``frame_end`` once the last beam of a frame has
 left the beamformer, for a complete and for a cut frame alike. We then take
 ``frame_number``, ``frame_incomplete`` and ``lines_per_frame`` into a queue of
-four pending frame ends. A frame end is due 60 cycles after its pulse. By then
+four pending frame ends. A frame end is due 60 cycles after its pulse, counted
+at the output. The merge stage runs one cycle ahead of the output stage, so it
+takes the entry as due after ``DRAIN_CYCLES`` = 59 cycles. By then
 every beam of the frame has reached the line store, because the last beam
 came at least two cycles before the pulse and takes at most 57 cycles with a
 full beam queue (section Pipeline). Pulses are at least 64 cycles apart, one
@@ -269,8 +275,9 @@ Reset
 
 The reset clears the beam queue, the pipeline valid flags, the line states,
 the slot flags, the descriptor queue, the reader, the pending frame ends, the
-merge stage and ``lines_dropped``. A frame end that was pending is lost. The
-cine unit sees the reset of its line crossing and closes that frame as cut.
+merge stage, the output stage and ``lines_dropped``. A frame end that was
+pending is lost. The cine unit sees the reset of its line crossing and closes
+that frame as cut.
 ``rec_valid`` falls as soon as the reset is asserted, so the stream ends after
 the last byte that was transferred before it, and a record in progress is cut
 at that byte boundary. Lines in the pipeline or the line store are lost and
@@ -286,7 +293,10 @@ Resources and timing
 
 The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
 routed out of context with nextpnr-ecp5 for the LFE5U-85F, speed grade 8, at a
-160 MHz target.
+160 MHz target. That run predates the output stage, the registered frame-end
+head and queue flags, the earlier band select of offset and gain, and the slot
+bank formed in the lookup stage. The figures below are from it and have not
+been measured again.
 
 ================  ========  =========================================
 Resource          Used      Notes

@@ -35,6 +35,7 @@ Port                   Dir   Width      Meaning
 =====================  ====  =========  ==============================================
 ``clk_core``           in    1          120 MHz
 ``rst_core``           in    1          asynchronous, active high, released synchronously
+``rst_converter``      in    4          core side of each converter's crossings
 ``clk_word[3:0]``      in    4          word clocks, 120 MHz, one per converter
 ``eclk[4:0]``          in    5          edge clocks, 240 MHz (A, B, C, D bank 2, D bank 3)
 ``rst_word[3:0]``      in    4          word domain resets, also the IDDRX2F resets
@@ -263,8 +264,9 @@ are not yet bounded by the flow.
 Common read and sample index
 ----------------------------
 
-The read strobe is registered a cycle ahead and loads all 384 sample bits from
-the four FIFO heads. ``sample_valid`` follows one cycle later with the samples
+A read is decided two cycles ahead, and each converter takes a registered copy
+of the read strobe beside it, which reads its FIFO and loads its 96 sample bits
+from the FIFO head. ``sample_valid`` follows one cycle later with the samples
 and ``sample_index``. ``m`` is 0 for the first sample after a core reset and
 one more for every later ``sample_valid``. It keeps counting across
 realignments, and ``sample_valid`` stops while the converters are not paired.
@@ -321,26 +323,29 @@ Resets
 Reset               Behaviour
 ==================  ==================================================================
 ``rst_word[i]``     resets the deserializers, gearboxes and alignment of converter
-                    ``i``, and jointly with ``clk_core`` its FIFO and control crossing.
-                    All but the deserializers take it through one register stage, so
-                    they leave reset together one word cycle after the deserializers.
-                    The core sees the crossing not ready and faults converter ``i``.
-                    The converter stays idle until the next ``realign``.
+                    ``i``, and jointly with ``rst_converter[i]`` its FIFO and control
+                    crossing. All but the deserializers take it through one register
+                    stage, so they leave reset together one word cycle after the
+                    deserializers. The core sees the crossing not ready and faults
+                    converter ``i``. The converter stays idle until the next
+                    ``realign``.
 ``rst_core``        resets the sequence, the serial port (``conv_csb`` high,
-                    ``conv_sclk`` low), the pairing and ``m``, and jointly all eight
-                    crossings. While it is asserted ``sample_valid``, ``receive_ok``
-                    and ``converter_fault`` are low and ``realign`` is ignored. After
-                    release all four crossings report not ready for a few cycles, so
-                    all four fault bits are set until the next pairing. The word
-                    domains keep their alignment, and the next ``realign`` repeats
-                    it anyway.
+                    ``conv_sclk`` low), the pairing and ``m``. While it is asserted
+                    ``sample_valid``, ``receive_ok`` and ``converter_fault`` are low
+                    and ``realign`` is ignored. ``rst_converter[i]``, released in the
+                    same cycle, resets the core side of the two crossings of converter
+                    ``i``, jointly with their word side. After release all four
+                    crossings report not ready for a few cycles, so all four fault
+                    bits are set until the next pairing. The word domains keep their
+                    alignment, and the next ``realign`` repeats it anyway.
 ==================  ==================================================================
 
 The register stage is a leaf of the word reset in the sense of the clock and
 reset plan, section *Reset trees*. It is placed beside the word logic of its
-converter, so the release from the synchronizer in the top level reaches a
-single register, and every word-domain flip-flop of the converter, the word
-side of its FIFO and of its control crossing included, sits one stage below
+converter, and two copies of it are placed beside the gearboxes of lanes 0 to 3
+and 4 to 7, so the release from the synchronizer in the top level reaches three
+registers, and every word-domain flip-flop of the converter, the word side of
+its FIFO and of its control crossing included, sits one stage below
 ``rst_word[i]``. The deserializers keep ``rst_word[i]`` itself, because the top
 level orders its release against the start of the edge clock.
 
@@ -392,8 +397,11 @@ word clock rate                            equal to ``clk_core`` on average (one
 Resources and timing
 --------------------
 
-``synth_ecp5`` of ``adc_frontend`` gives 2,357 LUT4, 484 CCU2C, 399 PFUMX,
-45 L6MUX21, 96 TRELLIS_DPR16X4, 3,175 flip-flops and 36 IDDRX2F, with no EBR.
+The figures of this section were taken before the per-converter copies of the
+pairing controls and the read strobe, the registered lane position commands and
+the reset leaf copies, and have not been measured again. ``synth_ecp5`` of
+``adc_frontend`` gives 2,357 LUT4, 484 CCU2C, 399 PFUMX, 45 L6MUX21, 96
+TRELLIS_DPR16X4, 3,175 flip-flops and 36 IDDRX2F, with no EBR.
 The FIFO storage is distributed RAM because ``cdc_fifo`` reads asynchronously,
 so the eight EBRs of the plan are not used. Packed out of context with
 ``-nowidelut`` the unit takes 4,359 logic cells and 96 RAM write ports, against
@@ -430,6 +438,10 @@ and the request handshake through the alignment state machine to the enables
 of the lane positions, four LUT levels. ``clk_core`` is limited by the arrival
 compare into the histogram enables, the half vote into the fine arrivals and
 the pairing faults into ``converter_fault``. Within the unit the FIFO level is
-registered before any use, the read strobe is registered a cycle ahead, and the
+registered before any use, the read strobe is decided two cycles ahead, and the
 pairing arithmetic runs one register stage per step, with the spread of the
-candidates and the fine arrivals taken pairwise.
+candidates and the fine arrivals taken pairwise. Each converter's reads,
+histogram, level watch and fault causes now take registered copies of the
+pairing controls beside them, decoded a cycle ahead from the state and
+``clear``, and the word domains move their lane positions on registered
+commands decided in the compare cycle.

@@ -3,9 +3,9 @@ Unit boundaries
 
 All units below the converter FIFOs run on ``clk_core`` (120 MHz) with the
 asynchronous, active-high reset ``rst_core``. A unit that spans much of the
-die takes more leaves of the same reset tree beside it (``rst_group`` of the
-band split, ``rst_copy`` and ``rst_unit`` of the beamformer), all released in
-the same cycle (clock and reset plan, section
+die takes more leaves of the same reset tree beside it (``rst_converter`` of
+the front end, ``rst_group`` of the band split, ``rst_copy`` and ``rst_unit`` of
+the beamformer), all released in the same cycle (clock and reset plan, section
 Reset trees), and its flip-flops reset exactly as with one ``rst_core``.
 Buses that carry one item per
 channel are packed vectors with channel 0 in the low bits. A ``valid`` strobe is

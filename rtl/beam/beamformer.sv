@@ -124,25 +124,67 @@ module beamformer (
     // c % 3 and the right half holds channels 18 to 31. The keep attribute stops synthesis from
     // merging the six copies back into one.
     localparam int COPIES = 6;
+    localparam int ENTRY = 57;       // one beam's fields, as the channel unit's latch entry
 
     function automatic int copy_of(int channel);
         return 2 * (channel % 3) + (channel >= 18 ? 1 : 0);
     endfunction
 
-    logic [35:0] copy_index [COPIES];
-    logic [31:0] copy_frac [COPIES], copy_phase [COPIES];
-    logic [63:0] copy_weight_f [COPIES], copy_weight_h [COPIES];
-    logic        copy_write [COPIES];
-    logic [8:0]  copy_address [COPIES];
-    logic [3:0]  unit_load [CHANNELS];
-    logic        unit_begin [CHANNELS];
+    function automatic logic [CHANNELS-1:0] members(int copy);
+        logic [CHANNELS-1:0] mask;
+        for (int channel = 0; channel < CHANNELS; channel++) mask[channel] = copy_of(channel) == copy;
+        return mask;
+    endfunction
+
+    logic [ENTRY-1:0] bus_entry [4];
+    logic             begin_early;
+
+    for (genvar beam = 0; beam < 4; beam++) begin : slot
+        assign bus_entry[beam] = {bus_weight_h[16*beam +: 16], bus_weight_f[16*beam +: 16], bus_phase[8*beam +: 8],
+                                  bus_frac[8*beam +: 8], bus_index[9*beam +: 9]};
+    end
+
+    // Beam 0 of channel 30 is on the bus a cycle before begin, so begin taken from it reaches the
+    // units through both stages of the tree in the cycle the copies alone used to give it.
+    assign begin_early = bus_valid[0] && bus_channel[4:0] == 5'd30;
+
+    logic [ENTRY-1:0] copy_entry [COPIES];
+    logic             copy_write [COPIES];
+    logic [8:0]       copy_address [COPIES];
+    logic [3:0]       unit_load [CHANNELS];
+    logic             unit_begin [CHANNELS];
 
     for (genvar copy = 0; copy < COPIES; copy++) begin : distribution
-        logic [35:0] index;
-        logic [31:0] frac, phase;
-        logic [63:0] weight_f, weight_h;
-        logic        write;
-        logic [8:0]  address;
+        // TRUNK
+        // The first stage of the tree sits between the delay unit and the copy. Within one copy at
+        // most one beam loads in a cycle, so it selects that beam's fields before its register and
+        // the copy carries one entry.
+        localparam logic [CHANNELS-1:0] MEMBERS = members(copy);
+
+        logic [3:0]       loading;
+        logic [1:0]       loading_beam;
+        logic [ENTRY-1:0] trunk_entry;
+        logic             trunk_begin;
+
+        for (genvar beam = 0; beam < 4; beam++) begin : any
+            assign loading[beam] = |(bus_load[32 * beam +: 32] & MEMBERS);
+        end
+
+        assign loading_beam = {loading[3] | loading[2], loading[3] | loading[1]};
+
+        (* keep *)
+        always_ff @(posedge clk_core or posedge rst_copy[copy]) begin
+            if (rst_copy[copy]) trunk_begin <= 1'b0;
+            else                trunk_begin <= begin_early;
+        end
+
+        (* keep *)
+        always_ff @(posedge clk_core) trunk_entry <= bus_entry[loading_beam];
+
+        // COPY
+        logic [ENTRY-1:0] entry;
+        logic             write;
+        logic [8:0]       address;
 
         (* keep *)
         always_ff @(posedge clk_core or posedge rst_copy[copy]) begin
@@ -152,39 +194,34 @@ module beamformer (
 
         (* keep *)
         always_ff @(posedge clk_core) begin
-            index    <= bus_index;
-            frac     <= bus_frac;
-            phase    <= bus_phase;
-            weight_f <= bus_weight_f;
-            weight_h <= bus_weight_h;
-            address  <= write_address;
+            entry   <= trunk_entry;
+            address <= write_address;
         end
 
-        assign copy_index[copy]    = index;
-        assign copy_frac[copy]     = frac;
-        assign copy_phase[copy]    = phase;
-        assign copy_weight_f[copy] = weight_f;
-        assign copy_weight_h[copy] = weight_h;
-        assign copy_write[copy]    = write;
-        assign copy_address[copy]  = address;
+        assign copy_entry[copy]   = entry;
+        assign copy_write[copy]   = write;
+        assign copy_address[copy] = address;
 
         // LOAD AND BEGIN PER UNIT
         for (genvar channel = 0; channel < CHANNELS; channel++) begin : unit
             if (copy_of(channel) == copy) begin : decode
                 // Without keep here the begin flip-flops take a channel unit's name, and the
                 // floorplan would miss them.
+                (* keep *) logic [3:0] trunk_load;
                 (* keep *) logic [3:0] load;
                 (* keep *) logic       begin_pixel;
 
                 (* keep *)
                 always_ff @(posedge clk_core or posedge rst_copy[copy]) begin
                     if (rst_copy[copy]) begin
+                        trunk_load  <= '0;
                         load        <= '0;
                         begin_pixel <= 1'b0;
                     end else begin
                         for (int beam = 0; beam < 4; beam++)
-                            load[beam] <= bus_load[32 * beam + channel];
-                        begin_pixel <= bus_begin;
+                            trunk_load[beam] <= bus_load[32 * beam + channel];
+                        load        <= trunk_load;
+                        begin_pixel <= trunk_begin;
                     end
                 end
 
@@ -203,7 +240,11 @@ module beamformer (
     for (genvar channel = 0; channel < CHANNELS; channel++) begin : unit
         localparam int COPY = copy_of(channel);
 
-        channel_unit #(.CHANNEL(channel)) channel_unit (
+        logic [ENTRY-1:0] unit_entry;
+
+        assign unit_entry = copy_entry[COPY];
+
+        channel_unit #(.CHANNEL(channel), .SLICED(1'b1)) channel_unit (
             .clk           (clk_core),
             .rst           (rst_unit[channel]),
             .write_enable  (copy_write[COPY]),
@@ -212,11 +253,11 @@ module beamformer (
             .write_harm    (bb_harm[34*channel +: 34]),
             .bus_load      (unit_load[channel]),
             .bus_begin     (unit_begin[channel]),
-            .bus_index     (copy_index[COPY]),
-            .bus_frac      (copy_frac[COPY]),
-            .bus_phase     (copy_phase[COPY]),
-            .bus_weight_f  (copy_weight_f[COPY]),
-            .bus_weight_h  (copy_weight_h[COPY]),
+            .bus_index     ({4{unit_entry[8:0]}}),
+            .bus_frac      ({4{unit_entry[16:9]}}),
+            .bus_phase     ({4{unit_entry[24:17]}}),
+            .bus_weight_f  ({4{unit_entry[40:25]}}),
+            .bus_weight_h  ({4{unit_entry[56:41]}}),
             .table_address (phasor_address[8*channel +: 8]),
             .table_cosine  (phasor_cosine[18*channel +: 18]),
             .out_valid     (unit_valid[channel]),

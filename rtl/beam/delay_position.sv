@@ -7,12 +7,33 @@ module delay_position (
     input  logic signed [15:0] latency,          // TLAT
     input  logic signed [16:0] latency_lagged,   // TLAT + FILTER_LAG
 
-    output logic [10:0]        read_index,       // N, two cycles after distance
     output logic [8:0]         index,            // n, f and phi_f, two cycles after distance
     output logic [7:0]         frac,
-    output logic [7:0]         phase
+    output logic [7:0]         phase,
+
+    // READ INDEX RANGE
+    input  logic               range_write_early,   // the position of a channel follows next cycle
+    input  logic               range_first_early,   // and it is the first channel of the job
+    output logic [10:0]        highest,             // of N over the channels so far
+    output logic [10:0]        lowest
 );
     localparam int FILTER_LAG = 288;
+
+    // LOCAL COPIES
+    // Each beam keeps its own copy of the latencies and of the range strobes, so that no broadcast
+    // from the sequencer reaches an adder or an enable here in the cycle it is used. The latencies
+    // change only with line_begin, at least 24 cycles before the first transmit item.
+    (* keep *) logic signed [15:0] latency_copy;
+    (* keep *) logic signed [16:0] lagged_copy;
+    (* keep *) logic               range_write, range_first;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        latency_copy <= latency;
+        lagged_copy  <= latency_lagged;
+        range_write  <= range_write_early;
+        range_first  <= range_first_early;
+    end
 
     // DELAY AND READ POSITION
     logic signed [19:0] base, base_lagged;
@@ -21,11 +42,12 @@ module delay_position (
     logic signed [19:0] raw_delay;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [18:0]        raw_position, position;
+    logic [10:0]        read_index;       // N
 
     always_ff @(posedge clk) begin
         if (transmit_item) begin
-            base        <= $signed({2'b00, distance}) + 20'(latency);
-            base_lagged <= $signed({2'b00, distance}) + 20'(latency_lagged);
+            base        <= $signed({2'b00, distance}) + 20'(latency_copy);
+            base_lagged <= $signed({2'b00, distance}) + 20'(lagged_copy);
         end
         raw_delay    <= $signed({2'b00, distance}) + base;
         raw_position <= 19'($signed({2'b00, distance}) + base_lagged);
@@ -37,4 +59,12 @@ module delay_position (
     assign read_index = position[18:8];
     assign index      = position[16:8];
     assign frac       = position[7:0];
+
+    // READ INDEX RANGE
+    always_ff @(posedge clk) begin
+        if (range_write) begin
+            if (range_first || read_index > highest) highest <= read_index;
+            if (range_first || read_index < lowest)  lowest  <= read_index;
+        end
+    end
 endmodule

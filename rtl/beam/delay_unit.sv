@@ -39,12 +39,36 @@ module delay_unit (
     localparam logic [5:0] FIRST_CHANNEL_STEP = 6'd11;
     localparam logic [5:0] LAST_STEP = 6'd42;
 
-    // JOB STAGES, counted from the cycle a table address reaches the block RAM
+    // JOB STAGES, counted from the cycle after the step that issues a table address
     localparam int COORDINATE_STAGE = 9;
     localparam int WEIGHT_STAGE = COORDINATE_STAGE + 2;     // window table read
     localparam int DISTANCE_STAGE = 24;
     localparam int POSITION_STAGE = 26;
     localparam int RANGE_STAGE = 29;
+
+    // Every pair is compared in parallel, and the first of the largest (smallest) values is picked
+    // by a one-hot select, which keeps the four-way range to one comparator and two gates.
+    function automatic logic [10:0] pick(input logic [3:0][10:0] value, input logic [5:0] first);
+        logic [3:0] chosen;
+
+        // Bits 0 to 5 compare beams 01, 02, 03, 12, 13 and 23, each set when the lower beam wins.
+        chosen[0] = first[0] && first[1] && first[2];
+        chosen[1] = !first[0] && first[3] && first[4];
+        chosen[2] = !first[1] && !first[3] && first[5];
+        chosen[3] = !first[2] && !first[4] && !first[5];
+        return ({11{chosen[0]}} & value[0]) | ({11{chosen[1]}} & value[1])
+             | ({11{chosen[2]}} & value[2]) | ({11{chosen[3]}} & value[3]);
+    endfunction
+
+    function automatic logic [10:0] largest(input logic [3:0][10:0] value);
+        return pick(value, {value[2] >= value[3], value[1] >= value[3], value[1] >= value[2],
+                            value[0] >= value[3], value[0] >= value[2], value[0] >= value[1]});
+    endfunction
+
+    function automatic logic [10:0] smallest(input logic [3:0][10:0] value);
+        return pick(value, {value[2] <= value[3], value[1] <= value[3], value[1] <= value[2],
+                            value[0] <= value[3], value[0] <= value[2], value[0] <= value[1]});
+    endfunction
 
     // LINE
     logic               active;
@@ -67,10 +91,11 @@ module delay_unit (
     // starts and given back after the emission has read its last entry, so a job never writes a
     // slot that is still being read. Four slots let the jobs run up to three pixels ahead.
     logic [3:0]       slot_taken, slot_complete;
-    logic [3:0][8:0]  slot_pixel;
+    logic [3:0][6:0]  slot_pixel;       // pixel bits 8:2, bits 1:0 are the slot
     logic [3:0][4:0]  slot_transmit;
     logic [3:0][10:0] slot_need, slot_least;
     logic [9:0]       next_pixel;
+    logic             jobs_left;
     logic             start, busy;
     logic             position_done;
     logic [1:0]       position_slot;
@@ -80,22 +105,25 @@ module delay_unit (
     logic [1:0]       emit_slot;
 
     assign emit_slot = emit_pixel[1:0];
-    assign start     = active && !busy && !line_begin && next_pixel != total && !slot_taken[next_pixel[1:0]];
+    assign start     = active && !busy && !line_begin && jobs_left && !slot_taken[next_pixel[1:0]];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             active        <= 1'b0;
             next_pixel    <= '0;
+            jobs_left     <= 1'b0;
             slot_taken    <= '0;
             slot_complete <= '0;
         end else if (line_begin) begin
             active        <= 1'b1;
             next_pixel    <= '0;
+            jobs_left     <= line_total != '0;
             slot_taken    <= '0;
             slot_complete <= '0;
         end else begin
             if (start) begin
                 next_pixel <= next_pixel + 10'd1;
+                jobs_left  <= next_pixel + 10'd1 != total;
                 slot_taken[next_pixel[1:0]]    <= 1'b1;
                 slot_complete[next_pixel[1:0]] <= 1'b0;
             end
@@ -108,7 +136,7 @@ module delay_unit (
 
     always_ff @(posedge clk) begin
         if (start) begin
-            slot_pixel[next_pixel[1:0]]    <= next_pixel[8:0];
+            slot_pixel[next_pixel[1:0]]    <= next_pixel[8:2];
             slot_transmit[next_pixel[1:0]] <= transmit;
         end
 
@@ -119,15 +147,22 @@ module delay_unit (
     end
 
     // The answer for emit_pixel is registered, so it is one cycle old. The scheduler leaves
-    // 48 cycles between emissions, which covers it.
+    // 48 cycles between emissions, which covers it. Every slot is matched at once, and only the
+    // result is selected.
+    logic [3:0] slot_match;
+
+    for (genvar slot = 0; slot < 4; slot++) begin : match
+        assign slot_match[slot] = slot_complete[slot] && slot_pixel[slot] == emit_pixel[8:2]
+                                  && slot_transmit[slot] == transmit;
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             emit_ready  <= 1'b0;
             need_index  <= '0;
             least_index <= '0;
         end else begin
-            emit_ready  <= !line_begin && slot_complete[emit_slot] && slot_pixel[emit_slot] == emit_pixel
-                           && slot_transmit[emit_slot] == transmit;
+            emit_ready  <= !line_begin && slot_match[emit_slot];
             need_index  <= slot_need[emit_slot];
             least_index <= slot_least[emit_slot];
         end
@@ -163,36 +198,69 @@ module delay_unit (
     end
 
     // TABLE ADDRESSES
+    // The addresses go to the block RAMs without a register of their own, and the table data take
+    // one more register for the copies near the beams instead, so the data still return three
+    // steps after the step that forms the address. The step decode is registered with step, so
+    // each address bit is one select of registers.
     logic [63:0]  group_shift;     // G[t][k], channel k in bits 2k+1:2k, shifted out as channels issue
     logic [4:0]   channel;
     logic [1:0]   setup_beam;
     logic [8:0]   point_address;
     logic [9:0]   scalar_address;
     logic [6:0]   origin_address;
+    logic         step_zero, step_one, step_line, step_arc, step_transmit, step_element, step_channel;
 
     assign setup_beam = step[1:0] - 2'd1;
 
-    always_ff @(posedge clk) begin
-        if (step == 6'd0)               point_address <= {3'b110, job_transmit, 1'b0};
-        else if (step == 6'd1)          point_address <= {3'b110, job_transmit, 1'b1};
-        else if (step <= 6'd5)          point_address <= {2'b01, job_transmit, setup_beam - 2'd1};
-        else if (step == TRANSMIT_STEP) point_address <= {4'b1000, job_transmit};
-        else                            point_address <= {2'b00, group_shift[1:0], channel};
-
-        if (step == 6'd0)               scalar_address <= {1'b1, job_pixel};
-        else if (step <= 6'd4)          scalar_address <= {3'b001, job_transmit, setup_beam};
-        else                            scalar_address <= {3'b000, group_shift[1:0], channel};
-
-        origin_address <= {job_transmit, step[1:0]};
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            step_zero     <= 1'b1;
+            step_one      <= 1'b0;
+            step_line     <= 1'b0;
+            step_arc      <= 1'b0;
+            step_transmit <= 1'b0;
+            step_element  <= 1'b0;
+            step_channel  <= 1'b0;
+        end else if (start) begin
+            step_zero     <= 1'b1;
+            step_one      <= 1'b0;
+            step_line     <= 1'b0;
+            step_arc      <= 1'b0;
+            step_transmit <= 1'b0;
+            step_element  <= 1'b0;
+            step_channel  <= 1'b0;
+        end else if (busy) begin
+            step_zero     <= 1'b0;
+            step_one      <= step == 6'd0;
+            step_line     <= step >= 6'd1 && step <= 6'd4;
+            step_arc      <= step <= 6'd3;
+            step_transmit <= step == TRANSMIT_STEP - 1'b1;
+            step_element  <= step >= 6'd5 && step != TRANSMIT_STEP - 1'b1;
+            step_channel  <= step >= 6'd4;
+        end
     end
 
+    assign point_address = ({9{step_zero}} & {3'b110, job_transmit, 1'b0})
+                         | ({9{step_one}} & {3'b110, job_transmit, 1'b1})
+                         | ({9{step_line}} & {2'b01, job_transmit, setup_beam - 2'd1})
+                         | ({9{step_transmit}} & {4'b1000, job_transmit})
+                         | ({9{step_element}} & {2'b00, group_shift[1:0], channel});
+
+    assign scalar_address = ({10{step_zero}} & {1'b1, job_pixel})
+                          | ({10{step_arc}} & {3'b001, job_transmit, setup_beam})
+                          | ({10{step_channel}} & {3'b000, group_shift[1:0], channel});
+
+    assign origin_address = {job_transmit, step[1:0]};
+
     // SETUP LOADS
-    logic [35:0] point_data, origin_data;
-    logic [17:0] scalar_data;
-    logic [31:0] group_low, group_high;
-    logic [16:0] aperture_held, aperture;
-    logic [3:0]  origin_load, step_load, arc_load;
-    logic        context_load, group_low_load, group_high_load, issuing;
+    logic [3:0][35:0] point_data, origin_data;
+    logic [3:0][17:0] scalar_data;
+    logic [31:0]      point_setup;
+    logic [16:0]      scalar_setup;
+    logic [31:0]      group_low, group_high;
+    logic [16:0]      aperture_held, aperture;
+    logic [3:0]       origin_load, step_load, arc_load;
+    logic             context_load, group_low_load, group_high_load, issuing;
 
     // Data are back three steps after their address is formed. The strobes are decoded a step early
     // and registered, because each one enables a wide group of registers.
@@ -220,10 +288,10 @@ module delay_unit (
 
     always_ff @(posedge clk) begin
         if (group_low_load) begin
-            group_low     <= point_data[31:0];
-            aperture_held <= scalar_data[16:0];
+            group_low     <= point_setup;
+            aperture_held <= scalar_setup;
         end
-        if (group_high_load) group_high <= point_data[31:0];
+        if (group_high_load) group_high <= point_setup;
         if (context_load)    aperture <= aperture_held;
 
         if (context_load) begin
@@ -255,8 +323,8 @@ module delay_unit (
 
     geometry_tables tables (
         .clk, .rst, .table_we, .table_id, .table_address, .table_data,
-        .point_address, .point_data, .scalar_address, .scalar_data, .origin_address, .origin_data,
-        .window_address, .window_data
+        .point_address, .point_data, .point_setup, .scalar_address, .scalar_data, .scalar_setup,
+        .origin_address, .origin_data, .window_address, .window_data
     );
 
     // JOB DATAPATH
@@ -270,9 +338,9 @@ module delay_unit (
             .step_load(step_load[beam]),
             .arc_load(arc_load[beam]),
             .context_load,
-            .point_data,
-            .scalar_data,
-            .origin_data,
+            .point_data(point_data[beam]),
+            .scalar_data(scalar_data[beam]),
+            .origin_data(origin_data[beam]),
             .aperture,
             .distance(distance[beam]),
             .coordinate(coordinate[beam])
@@ -286,12 +354,14 @@ module delay_unit (
     logic [1:0]       weight_slot;
     logic [4:0]       weight_channel, position_channel;
     logic             weight_write, position_write;
-    logic [3:0][10:0] read_index;
+    logic             range_write_early;
+    logic [3:0][10:0] beam_highest, beam_lowest;
     logic [3:0][8:0]  position_index;
     logic [3:0][7:0]  position_frac, position_phase;
 
-    assign weight_write   = token_valid[WEIGHT_STAGE] && !token_transmit[WEIGHT_STAGE];
-    assign position_write = token_valid[POSITION_STAGE] && !token_transmit[POSITION_STAGE];
+    assign weight_write      = token_valid[WEIGHT_STAGE] && !token_transmit[WEIGHT_STAGE];
+    assign position_write    = token_valid[POSITION_STAGE] && !token_transmit[POSITION_STAGE];
+    assign range_write_early = token_valid[POSITION_STAGE - 1] && !token_transmit[POSITION_STAGE - 1];
 
     always_ff @(posedge clk) begin
         if (token_valid[WEIGHT_STAGE] && token_transmit[WEIGHT_STAGE]) begin
@@ -367,16 +437,35 @@ module delay_unit (
 
     // The bus copies carry these bits without any decode, because a decode ahead of the copies
     // is shared by synthesis across the die and one behind them crowds the channel unit regions.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            bus_load  <= '0;
-            bus_begin <= 1'b0;
-        end else begin
-            for (int beam = 0; beam < 4; beam++)
+    // The channel is split into two one-hot groups a stage earlier, so that each load bit is a
+    // single gate of two registers wherever the placer puts it.
+    logic [3:0][3:0] load_group;     // valid and channel bits 4:3
+    logic [3:0][7:0] load_member;    // channel bits 2:0
+
+    for (genvar beam = 0; beam < 4; beam++) begin : load
+        logic [4:0] read;
+
+        assign read = read_channel[beam];
+
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                load_group[beam]          <= '0;
+                load_member[beam]         <= '0;
+                bus_load[32 * beam +: 32] <= '0;
+            end else begin
+                for (int group = 0; group < 4; group++)
+                    load_group[beam][group] <= reading[beam] && read[4:3] == 2'(group);
+                for (int member = 0; member < 8; member++)
+                    load_member[beam][member] <= read[2:0] == 3'(member);
                 for (int unit = 0; unit < 32; unit++)
-                    bus_load[32 * beam + unit] <= valid_delay[beam] && channel_delay[beam] == 5'(unit);
-            bus_begin <= valid_delay[0] && channel_delay[0] == 5'd31;
+                    bus_load[32 * beam + unit] <= load_group[beam][unit / 8] && load_member[beam][unit % 8];
+            end
         end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) bus_begin <= 1'b0;
+        else     bus_begin <= load_group[0][3] && load_member[0][7];
     end
 
     // EMISSION BUFFERS AND POSITIONS
@@ -387,22 +476,35 @@ module delay_unit (
             .transmit_item(token_valid[DISTANCE_STAGE] && token_transmit[DISTANCE_STAGE]),
             .latency,
             .latency_lagged,
-            .read_index(read_index[beam]),
             .index(position_index[beam]),
             .frac(position_frac[beam]),
-            .phase(position_phase[beam])
+            .phase(position_phase[beam]),
+            .range_write_early(range_write_early),
+            .range_first_early(token_transmit[POSITION_STAGE]),
+            .highest(beam_highest[beam]),
+            .lowest(beam_lowest[beam])
         );
 
         assign window_address[beam] = coordinate[beam];
 
+        // Each pair of buffers takes its own registered copy of the write strobes, which feed the
+        // byte enables of the block RAMs.
+        (* keep *) logic weight_strobe, position_strobe;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            weight_strobe   <= token_valid[WEIGHT_STAGE - 1] && !token_transmit[WEIGHT_STAGE - 1];
+            position_strobe <= range_write_early;
+        end
+
         delay_ram #(.ADDRESS_WIDTH(7), .LANES(1), .LANE_WIDTH(32)) weight_buffer (
-            .clk, .write_enable(weight_write), .write_address({weight_slot, weight_channel}),
+            .clk, .write_enable(weight_strobe), .write_address({weight_slot, weight_channel}),
             .write_data(window_data[beam]), .read_address({read_slot[beam], read_channel[beam]}),
             .read_data({bus_weight_h[beam], bus_weight_f[beam]})
         );
 
         delay_ram #(.ADDRESS_WIDTH(7), .LANES(1), .LANE_WIDTH(25)) position_buffer (
-            .clk, .write_enable(position_write), .write_address({position_slot, position_channel}),
+            .clk, .write_enable(position_strobe), .write_address({position_slot, position_channel}),
             .write_data({position_index[beam], position_frac[beam], position_phase[beam]}),
             .read_address({read_slot[beam], read_channel[beam]}),
             .read_data({bus_index[beam], bus_frac[beam], bus_phase[beam]})
@@ -410,34 +512,19 @@ module delay_unit (
     end
 
     // READ INDEX RANGE
-    // One comparison level per cycle, per beam over the channels, then pairs, then the four beams.
-    // The pair and final levels run freely and settle three cycles after the last channel.
-    logic [3:0][10:0] beam_highest, beam_lowest;
-    logic [1:0][10:0] pair_highest, pair_lowest;
-    logic             index_first;
+    // Each beam keeps its running range next to its positions, with strobes it registers itself
+    // from the early ones here. The beam ranges are then copied to the centre without logic, and
+    // the four are compared at once, so the slot is still complete three cycles after the last
+    // position.
+    logic [3:0][10:0] range_highest, range_lowest;
 
-    assign index_first   = token_transmit[POSITION_STAGE + 1];
     assign position_done = token_valid[RANGE_STAGE] && token_last[RANGE_STAGE];
 
     always_ff @(posedge clk) begin
-        if (position_write) begin
-            for (int beam = 0; beam < 4; beam++) begin
-                if (index_first || read_index[beam] > beam_highest[beam])
-                    beam_highest[beam] <= read_index[beam];
-                if (index_first || read_index[beam] < beam_lowest[beam])
-                    beam_lowest[beam] <= read_index[beam];
-            end
-        end
-
-        for (int pair = 0; pair < 2; pair++) begin
-            pair_highest[pair] <= beam_highest[2*pair] > beam_highest[2*pair+1]
-                                  ? beam_highest[2*pair] : beam_highest[2*pair+1];
-            pair_lowest[pair]  <= beam_lowest[2*pair] < beam_lowest[2*pair+1]
-                                  ? beam_lowest[2*pair] : beam_lowest[2*pair+1];
-        end
-
-        highest <= pair_highest[0] > pair_highest[1] ? pair_highest[0] : pair_highest[1];
-        lowest  <= pair_lowest[0] < pair_lowest[1] ? pair_lowest[0] : pair_lowest[1];
+        range_highest <= beam_highest;
+        range_lowest  <= beam_lowest;
+        highest       <= largest(range_highest);
+        lowest        <= smallest(range_lowest);
     end
 
 `ifndef SYNTHESIS

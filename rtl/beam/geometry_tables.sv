@@ -9,11 +9,13 @@ module geometry_tables (
     input  logic [31:0]       table_data,
 
     input  logic [8:0]        point_address,    // element, line step, transmit origin, mux group
-    output logic [35:0]       point_data,
+    output logic [3:0][35:0]  point_data,       // one copy per beam, three cycles after the address
+    output logic [31:0]       point_setup,      // copy for the job sequencer
     input  logic [9:0]        scalar_address,   // element arc, line arc, aperture scale
-    output logic [17:0]       scalar_data,
+    output logic [3:0][17:0]  scalar_data,
+    output logic [16:0]       scalar_setup,
     input  logic [6:0]        origin_address,   // line origin
-    output logic [35:0]       origin_data,
+    output logic [3:0][35:0]  origin_data,
     input  logic [3:0][7:0]   window_address,   // one port per beam
     output logic [3:0][31:0]  window_data       // {WH, WF}
 );
@@ -100,28 +102,80 @@ module geometry_tables (
     end
 
     // MEMORIES
+    logic [35:0] point_read, origin_read;
+    logic [17:0] scalar_read;
+
     delay_ram #(.ADDRESS_WIDTH(9), .LANES(2), .LANE_WIDTH(18)) point_table (
         .clk, .write_enable(point_enable), .write_address(point_write_address),
-        .write_data(point_write_data), .read_address(point_address), .read_data(point_data)
+        .write_data(point_write_data), .read_address(point_address), .read_data(point_read)
     );
 
     delay_ram #(.ADDRESS_WIDTH(10), .LANES(1), .LANE_WIDTH(18)) scalar_table (
         .clk, .write_enable(scalar_enable), .write_address(scalar_write_address),
-        .write_data(request_data[17:0]), .read_address(scalar_address), .read_data(scalar_data)
+        .write_data(request_data[17:0]), .read_address(scalar_address), .read_data(scalar_read)
     );
 
     delay_ram #(.ADDRESS_WIDTH(7), .LANES(2), .LANE_WIDTH(18)) origin_table (
         .clk, .write_enable(origin_enable), .write_address(request_address[7:1]),
         .write_data({request_data[17:0], request_data[17:0]}), .read_address(origin_address),
-        .read_data(origin_data)
+        .read_data(origin_read)
     );
 
-    // One copy of the windows per beam, because every beam reads both windows in every cycle.
+    // READ COPIES
+    // The beams lie along the block RAM rows, so each takes its own registered copy of the table
+    // data instead of one broadcast into its adders and multipliers. keep stops synthesis from
+    // merging the copies.
+    for (genvar beam = 0; beam < 4; beam++) begin : copy
+        (* keep *) logic [35:0] point, origin;
+        (* keep *) logic [17:0] scalar;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            point  <= point_read;
+            origin <= origin_read;
+            scalar <= scalar_read;
+        end
+
+        assign point_data[beam]  = point;
+        assign origin_data[beam] = origin;
+        assign scalar_data[beam] = scalar;
+    end
+
+    (* keep *) logic [31:0] point_held;
+    (* keep *) logic [16:0] scalar_held;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        point_held  <= point_read[31:0];
+        scalar_held <= scalar_read[16:0];
+    end
+
+    assign point_setup  = point_held;
+    assign scalar_setup = scalar_held;
+
+    // One copy of the windows per beam, because every beam reads both windows in every cycle. Each
+    // copy registers its write once more beside it, because the enables go to the byte enables of
+    // block RAMs across the rows. Tables are written only while no job runs.
     for (genvar beam = 0; beam < 4; beam++) begin : window
+        (* keep *) logic [1:0]  write_enable;
+        (* keep *) logic [7:0]  write_address;
+        (* keep *) logic [15:0] write_data;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) write_enable <= '0;
+            else     write_enable <= window_enable;
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            write_address <= request_address[7:0];
+            write_data    <= request_data[15:0];
+        end
+
         delay_ram #(.ADDRESS_WIDTH(8), .LANES(2), .LANE_WIDTH(16)) table_copy (
-            .clk, .write_enable(window_enable), .write_address(request_address[7:0]),
-            .write_data({request_data[15:0], request_data[15:0]}), .read_address(window_address[beam]),
-            .read_data(window_data[beam])
+            .clk, .write_enable, .write_address, .write_data({write_data, write_data}),
+            .read_address(window_address[beam]), .read_data(window_data[beam])
         );
     end
 endmodule

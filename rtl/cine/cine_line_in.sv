@@ -30,11 +30,16 @@ module cine_line_in (
 
     // PACKER
     // The record length in bytes 6 and 7 gives the last byte, so an odd record's last byte
-    // leaves at once in a word of its own.
+    // leaves at once in a word of its own. That decode is held in registers (half_zero,
+    // length_next, payload_final), so only a zero test of rec_data lies between detection's
+    // output registers and the write enable of the crossing.
     logic        in_record, forward, odd, payload, counted, line_type;
     logic [2:0]  header_index;
     logic [15:0] remaining;            // payload bytes left after the current one
     logic [7:0]  half;
+    logic        half_zero;            // half == 0
+    logic        length_next;          // header byte 7 comes next
+    logic        payload_final;        // payload && remaining == 1
     logic        crossing_up;
     logic        fifo_ready;
     logic [5:0]  fifo_level;
@@ -59,7 +64,7 @@ module cine_line_in (
     assign position_odd = rec_first ? 1'b0 : odd;
     assign length_now   = {rec_data, half};
     assign last_byte    = !rec_first && in_record
-                       && (payload ? remaining == 16'd1 : header_index == 3'd7 && length_now == '0);
+                       && (payload_final || (length_next && half_zero && rec_data == 8'h00));
     assign forward_now  = rec_first ? crossing_up : in_record && forward && crossing_up;
     assign push_needed  = forward_now && (position_odd || last_byte);
     assign take         = rec_valid && rec_ready;
@@ -74,36 +79,47 @@ module cine_line_in (
 
     always_ff @(posedge clk_core or posedge rst_stream) begin
         if (rst_stream) begin
-            in_record    <= 1'b0;
-            forward      <= 1'b0;
-            odd          <= 1'b0;
-            payload      <= 1'b0;
-            counted      <= 1'b0;
-            line_type    <= 1'b0;
-            header_index <= '0;
-            remaining    <= '0;
-            half         <= '0;
+            in_record     <= 1'b0;
+            forward       <= 1'b0;
+            odd           <= 1'b0;
+            payload       <= 1'b0;
+            counted       <= 1'b0;
+            line_type     <= 1'b0;
+            header_index  <= '0;
+            remaining     <= '0;
+            half          <= '0;
+            half_zero     <= 1'b1;
+            length_next   <= 1'b0;
+            payload_final <= 1'b0;
         end else if (take) begin
-            if (!position_odd) half <= rec_data;
+            if (!position_odd) begin
+                half      <= rec_data;
+                half_zero <= rec_data == 8'h00;
+            end
             odd <= !position_odd;
 
             if (rec_first) begin
-                in_record    <= 1'b1;
-                forward      <= crossing_up;
-                payload      <= 1'b0;
-                counted      <= 1'b0;
-                header_index <= 3'd1;
+                in_record     <= 1'b1;
+                forward       <= crossing_up;
+                payload       <= 1'b0;
+                counted       <= 1'b0;
+                header_index  <= 3'd1;
+                length_next   <= 1'b0;
+                payload_final <= 1'b0;
             end else if (in_record) begin
                 if (!forward_now) forward <= 1'b0;
                 if (!payload) begin
                     header_index <= header_index + 3'd1;
+                    length_next  <= header_index == 3'd6;
                     if (header_index == 3'd1) line_type <= rec_data == 8'h02;
                     if (header_index == 3'd7) begin
-                        payload   <= 1'b1;
-                        remaining <= length_now;
+                        payload       <= 1'b1;
+                        remaining     <= length_now;
+                        payload_final <= length_now == 16'd1;
                     end
                 end else begin
-                    remaining <= remaining - 16'd1;
+                    remaining     <= remaining - 16'd1;
+                    payload_final <= remaining == 16'd2;
                 end
                 if (last_byte) in_record <= 1'b0;
             end

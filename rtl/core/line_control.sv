@@ -56,6 +56,8 @@ module line_control (
     logic        pri_done;
     logic        last_transmit;
     logic [5:0]  since_start;
+    logic        guard_over;
+    logic        line_begin;
     logic        line_done;
     logic        fault;
     logic        receive_fault;
@@ -73,10 +75,17 @@ module line_control (
 
     assign tick          = sample_valid && sample_index[3:0] == 4'd0;
     assign elapsed_now   = elapsed == 16'hFFFF ? elapsed : elapsed + 1'b1;
-    assign line_done     = !busy_seen && since_start == 6'(BUSY_GUARD);
+    assign line_done     = !busy_seen && guard_over;
     assign receive_fault = !receive_ok || converter_fault != '0;
     assign fault         = !permit || receive_fault || !transmit_ready;
     assign running       = frame_open;
+    assign line_begin    = state == IDLE && !fault && tick && pri_done && line_done && command_idle;
+
+    // The end of the busy guard is registered with its count, so line_done is one gate.
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) guard_over <= 1'b1;
+        else          guard_over <= !line_begin && since_start >= 6'(BUSY_GUARD - 1);
+    end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -130,7 +139,7 @@ module line_control (
                             frame_end        <= 1'b1;
                             frame_incomplete <= 1'b1;
                         end
-                    end else if (tick && pri_done && line_done && command_idle) begin
+                    end else if (line_begin) begin
                         state         <= WAIT_ANSWER;
                         command_valid <= 1'b1;
                         line_start    <= 1'b1;

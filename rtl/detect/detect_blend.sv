@@ -212,33 +212,67 @@ module detect_blend (
     // first line record of a later frame, which is told by the frame number in header bytes
     // 4 and 5, or out once the line records have stopped for QUIET_CYCLES. Frame ends come at
     // least 64 cycles apart, one line's busy guard, so only the newest entry can still drain.
-    localparam int DRAIN_CYCLES = 60;
+    // The merge runs one cycle ahead of rec_valid, so it takes a frame end as due 59 cycles
+    // after the pulse, which is 60 at the output.
+    localparam int DRAIN_CYCLES = 59;
     localparam int QUIET_CYCLES = 16;
+
+    typedef enum logic [1:0] {PASS, CAPTURE, SEND, REPLAY} merge_t;
+
+    merge_t      merge;
+    logic        merge_valid, merge_first, merge_ready;
+    logic [7:0]  merge_data;
+    logic [2:0]  captured_count, replay_index, send_index;
 
     logic [24:0] pending [4];          // frame number, cut flag, lines per frame
     logic [2:0]  pending_write, pending_read, pending_count;
+    logic [2:0]  read_next, count_next;
     logic [5:0]  drain_timer;
+    logic        accept_end, send_done, timer_done;
     logic        head_due;
     logic [15:0] head_frame;
     logic        head_cut;
     logic [7:0]  head_lines;
 
-    assign pending_count = pending_write - pending_read;
-    assign {head_frame, head_cut, head_lines} = pending[pending_read[1:0]];
-    assign head_due = pending_count >= 3'd2 || (pending_count == 3'd1 && drain_timer == '0);
+    assign accept_end = frame_end && pending_count != 3'd4;
+    assign send_done  = merge == SEND && merge_ready && send_index == 3'd7;
+    assign read_next  = pending_read + 3'(send_done);
+    assign count_next = pending_count + 3'(accept_end) - 3'(send_done);
+    assign timer_done = !accept_end && drain_timer <= 6'd1;
 
     always_ff @(posedge clk) begin
-        if (frame_end && pending_count != 3'd4)
-            pending[pending_write[1:0]] <= {frame_number, frame_incomplete, lines_per_frame};
+        if (accept_end) pending[pending_write[1:0]] <= {frame_number, frame_incomplete, lines_per_frame};
     end
 
-    typedef enum logic [1:0] {PASS, CAPTURE, SEND, REPLAY} merge_t;
+    // The head entry and its due flag are registered from the next state. An entry written into
+    // the head slot is read a cycle late, which is harmless because it is not yet due.
+    always_ff @(posedge clk) {head_frame, head_cut, head_lines} <= pending[read_next[1:0]];
 
-    merge_t      merge;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pending_write <= '0;
+            pending_read  <= '0;
+            pending_count <= '0;
+            drain_timer   <= '0;
+            head_due      <= 1'b0;
+        end else begin
+            pending_read  <= read_next;
+            pending_count <= count_next;
+            head_due      <= count_next >= 3'd2 || (count_next == 3'd1 && timer_done);
+
+            if (accept_end) begin
+                pending_write <= pending_write + 3'd1;
+                drain_timer   <= 6'(DRAIN_CYCLES);
+            end else if (drain_timer != '0) begin
+                drain_timer <= drain_timer - 6'd1;
+            end
+        end
+    end
+
+    // MERGE
     logic [7:0]  captured [6];         // header bytes 0 to 5 of the next line record
-    logic [2:0]  captured_count, replay_index, send_index;
     logic [4:0]  quiet;
-    logic        offered;              // a byte was on rec_valid and not taken
+    logic        offered;              // a byte was offered to the output stage and not taken
     logic        gate, quiet_done, other_frame;
     logic [7:0]  end_byte;
 
@@ -259,26 +293,26 @@ module detect_blend (
     end
 
     always_comb begin
-        rec_valid  = 1'b0;
-        rec_data   = line_data;
-        rec_first  = 1'b0;
-        line_ready = 1'b0;
+        merge_valid = 1'b0;
+        merge_data  = line_data;
+        merge_first = 1'b0;
+        line_ready  = 1'b0;
         case (merge)
             PASS: begin
-                rec_valid  = line_valid && !gate;
-                rec_first  = line_first;
-                line_ready = rec_ready && !gate;
+                merge_valid = line_valid && !gate;
+                merge_first = line_first;
+                line_ready  = merge_ready && !gate;
             end
             CAPTURE: line_ready = captured_count != 3'd6;
             SEND: begin
-                rec_valid = 1'b1;
-                rec_data  = end_byte;
-                rec_first = send_index == '0;
+                merge_valid = 1'b1;
+                merge_data  = end_byte;
+                merge_first = send_index == '0;
             end
             default: begin
-                rec_valid = 1'b1;
-                rec_data  = captured[replay_index];
-                rec_first = replay_index == '0;
+                merge_valid = 1'b1;
+                merge_data  = captured[replay_index];
+                merge_first = replay_index == '0;
             end
         endcase
     end
@@ -289,9 +323,6 @@ module detect_blend (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            pending_write  <= '0;
-            pending_read   <= '0;
-            drain_timer    <= '0;
             merge          <= PASS;
             captured_count <= '0;
             replay_index   <= '0;
@@ -299,14 +330,7 @@ module detect_blend (
             quiet          <= '0;
             offered        <= 1'b0;
         end else begin
-            offered <= rec_valid && !rec_ready;
-
-            if (frame_end && pending_count != 3'd4) begin
-                pending_write <= pending_write + 3'd1;
-                drain_timer   <= 6'(DRAIN_CYCLES);
-            end else if (drain_timer != '0) begin
-                drain_timer <= drain_timer - 6'd1;
-            end
+            offered <= merge_valid && !merge_ready;
 
             if (merge == PASS && head_due && !line_valid) quiet <= quiet + 5'd1;
             else                                          quiet <= '0;
@@ -326,10 +350,9 @@ module detect_blend (
                 end
 
                 SEND: begin
-                    if (rec_ready) begin
+                    if (merge_ready) begin
                         send_index <= send_index + 3'd1;
                         if (send_index == 3'd7) begin
-                            pending_read <= pending_read + 3'd1;
                             if (captured_count == '0) merge <= PASS;
                             else                      merge <= CAPTURE;
                         end
@@ -337,7 +360,7 @@ module detect_blend (
                 end
 
                 default: begin
-                    if (rec_ready) begin
+                    if (merge_ready) begin
                         replay_index <= replay_index + 3'd1;
                         if (replay_index == 3'd5) begin
                             replay_index   <= '0;
@@ -347,6 +370,38 @@ module detect_blend (
                     end
                 end
             endcase
+        end
+    end
+
+    // OUTPUT STAGE
+    // The merge sees a registered ready with one skid entry behind it, so rec_ready ends here
+    // and the ring's line input sees registers only.
+    logic       skid_valid, skid_first, merge_take, output_free;
+    logic [7:0] skid_data;
+
+    assign merge_ready = !skid_valid;
+    assign merge_take  = merge_valid && merge_ready;
+    assign output_free = !rec_valid || rec_ready;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            rec_valid  <= 1'b0;
+            rec_first  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (output_free) begin
+            rec_valid  <= skid_valid || merge_take;
+            rec_first  <= skid_valid ? skid_first : merge_take && merge_first;
+            skid_valid <= 1'b0;
+        end else if (merge_take) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (output_free) rec_data <= skid_valid ? skid_data : merge_data;
+        if (!output_free && merge_take) begin
+            skid_data  <= merge_data;
+            skid_first <= merge_first;
         end
     end
 endmodule

@@ -92,13 +92,21 @@ module detect_log #(
     end
 
     // OFFSET AND GAIN
+    // The band's offset and gain are picked beside log_value, so only the subtraction stays in
+    // front of the multiplier.
+    logic [12:0]        offset;
+    logic [9:0]         band_gain;
     logic signed [13:0] difference;
     logic signed [10:0] gain;
     logic signed [24:0] product;
 
-    assign difference = band[3] ? $signed({1'b0, log_value}) - $signed({1'b0, offset_h})
-                                : $signed({1'b0, log_value}) - $signed({1'b0, offset_f});
-    assign gain = band[3] ? $signed({1'b0, gain_h}) : $signed({1'b0, gain_f});
+    always_ff @(posedge clk) begin
+        offset    <= band[2] ? offset_h : offset_f;
+        band_gain <= band[2] ? gain_h : gain_f;
+    end
+
+    assign difference = $signed({1'b0, log_value}) - $signed({1'b0, offset});
+    assign gain       = $signed({1'b0, band_gain});
 
     dsp_mult #(.A_WIDTH(14), .B_WIDTH(11)) gain_product (
         .clk(clk), .ce(1'b1), .a(difference), .b(gain), .p(product)

@@ -47,6 +47,7 @@ module detect_reorder (
     logic       arrival_last_of_count, arrival_last_of_line;
     logic       arrival_open, arrival_bank, arrival_line_invalid, arrival_line_incomplete;
     logic       arrival_busy0, arrival_busy1;
+    logic       arrival_write_bank;     // slot bank of the pixel, if it is valid
     logic [7:0] arrival_value;
     logic [1:0] arrival_beam;
     logic [8:0] arrival_index;
@@ -73,6 +74,7 @@ module detect_reorder (
         arrival_line_incomplete <= line_incomplete[pixel_beam];
         arrival_busy0           <= slot_busy[{pixel_beam, 1'b0}];
         arrival_busy1           <= slot_busy[{pixel_beam, 1'b1}];
+        arrival_write_bank      <= pixel_index == '0 ? slot_busy[{pixel_beam, 1'b0}] : line_bank[pixel_beam];
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -93,7 +95,7 @@ module detect_reorder (
     assign claim    = start && !(arrival_busy0 && arrival_busy1);
     assign drop_new = start && arrival_busy0 && arrival_busy1;
 
-    assign bank_now       = start ? arrival_busy0 : arrival_bank;
+    assign bank_now       = arrival_write_bank;
     assign length_now     = start ? arrival_length : line_length[arrival_beam];
     assign transmit_now   = start ? arrival_transmit : line_transmit[arrival_beam];
     assign frame_now      = start ? frame_number : line_frame[arrival_beam];
@@ -173,6 +175,9 @@ module detect_reorder (
     // Bytes pass a read stage (block RAM output), a register stage and a skid buffer in front of
     // the output register. The block RAM output is slow (about 4 ns), so it goes straight into
     // a register, and the skid buffer keeps rec_ready out of the read control.
+    // A reader that was already idle in the cycle before issues header byte 0, a constant,
+    // together with the descriptor. This wins back the cycle of the merge's output stage, and
+    // records read back to back still leave one idle cycle.
     logic        reader_active;
     logic [2:0]  reader_slot;
     logic [1:0]  reader_flags;
@@ -193,6 +198,7 @@ module detect_reorder (
     logic        skid_valid, skid_first;
     logic [7:0]  skid_data;
     logic        push, hold_load, issue, final_byte, release_slot;
+    logic        rested, start_issue;
     logic [7:0]  push_data;
 
     assign push         = hold_valid && !skid_valid;
@@ -201,6 +207,7 @@ module detect_reorder (
     assign final_byte   = reader_payload && payload_final;
     assign release_slot = issue && final_byte;
     assign start_record = !reader_active && !descriptor_empty;
+    assign start_issue  = start_record && rested && !read_valid;
     assign push_data    = hold_header ? hold_value : hold_data;
 
     always_comb begin
@@ -225,6 +232,10 @@ module detect_reorder (
             read_header <= !reader_payload;
             read_first  <= !reader_payload && header_index == 3'd0;
             read_value  <= header_byte;
+        end else if (start_issue) begin
+            read_header <= 1'b1;
+            read_first  <= 1'b1;
+            read_value  <= 8'hA5;
         end
         if (issue && reader_payload) read_data <= line_memory[{reader_slot, payload_index[8:0]}];
 
@@ -246,11 +257,14 @@ module detect_reorder (
             payload_final     <= 1'b0;
             read_valid        <= 1'b0;
             hold_valid        <= 1'b0;
+            rested            <= 1'b1;
         end else begin
+            rested <= !reader_active;
+
             if (start_record) begin
                 reader_active     <= 1'b1;
                 reader_payload    <= 1'b0;
-                header_index      <= '0;
+                header_index      <= 3'(start_issue);
                 payload_index     <= '0;
                 payload_remaining <= descriptor_length - 10'd1;
                 payload_final     <= descriptor_length == 10'd1;
@@ -266,8 +280,8 @@ module detect_reorder (
                 end
             end
 
-            if (issue)          read_valid <= 1'b1;
-            else if (hold_load) read_valid <= 1'b0;
+            if (issue || start_issue) read_valid <= 1'b1;
+            else if (hold_load)       read_valid <= 1'b0;
 
             if (hold_load) hold_valid <= 1'b1;
             else if (push) hold_valid <= 1'b0;

@@ -7,7 +7,8 @@ module adc_combine #(
 ) (
     input  logic                     clk_core,
     input  logic                     rst_core,
-    input  logic                     clear,
+    input  logic                     clear,        // restart pairing
+    input  logic                     pair_soon,    // pair_start follows unless cleared
     input  logic                     pair_start,
     input  logic                     lock_expected,
     input  logic [3:0]               locked,
@@ -32,6 +33,8 @@ module adc_combine #(
     localparam int SUM_WIDTH        = LEVEL_WIDTH + WINDOW_WIDTH + 1;
     localparam int DEVIATION_LIMIT  = DEVIATION_CYCLES * WINDOW_READS;
 
+    localparam logic signed [SUM_WIDTH:0] DEVIATION_BOUND = (SUM_WIDTH+1)'(DEVIATION_LIMIT);
+
     typedef enum logic [2:0] {DRAIN, MEASURE, SELECT, FLUSH, RUN} state_t;
 
     state_t state;
@@ -45,93 +48,72 @@ module adc_combine #(
         else                          core_phase <= core_phase + 2'd1;
     end
 
-    // FIFO STATUS
-    // The FIFO level is taken into registers before any use, because its read
-    // side decodes the Gray pointer combinationally. An arrival is then found a
-    // cycle late from two registered levels and the entries that were taken.
-    // The older level is kept less the entries taken from it, so that finding
-    // an arrival is a plain compare and needs no adder.
-    logic [LEVEL_WIDTH-1:0] level [4];
-    logic [LEVEL_WIDTH-1:0] level_left [4];
-    logic [3:0]             taken;
-    logic [3:0]             arrived;
-    logic [3:0]             drain_read;
-
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            taken <= '0;
-            for (int c = 0; c < 4; c++) begin
-                level[c]      <= '0;
-                level_left[c] <= '0;
-            end
-        end else begin
-            taken <= fifo_read & fifo_valid;
-            for (int c = 0; c < 4; c++) begin
-                level[c]      <= fifo_level[LEVEL_WIDTH*c +: LEVEL_WIDTH];
-                level_left[c] <= level[c] - LEVEL_WIDTH'(taken[c]);
-            end
-        end
-    end
-
-    for (genvar c = 0; c < 4; c++) begin : arrival_find
-        assign arrived[c] = (level[c] != level_left[c]);
-    end
-
-    // ARRIVAL HISTOGRAMS
+    // STEP FLAGS
+    // Registered a cycle ahead: measure_last is the last measurement count, select_final the last
+    // selection step while the state is SELECT.
     logic [7:0] measure_count;
-    logic [6:0] histogram [4][3];
+    logic       measure_last;
+    logic [3:0] select_step;
+    logic       select_final;
+    logic       select_final_next;
 
+    assign select_final_next = !clear && !pair_start && (state == SELECT)
+                             && (select_step == 4'd10 || (select_step == 4'd11 && core_phase != 2'd2));
+
+    // The flags here, the read strobe and running are kept, because synthesis would otherwise
+    // merge each with its copy beside one converter.
+    (* keep *)
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             measure_count <= '0;
-            for (int c = 0; c < 4; c++)
-                for (int p = 0; p < 3; p++) histogram[c][p] <= '0;
-        end else if (state == MEASURE) begin
-            measure_count <= measure_count + 8'd1;
-            for (int c = 0; c < 4; c++) begin
-                if (arrived[c]) histogram[c][core_phase] <= histogram[c][core_phase] + 7'd1;
-            end
+            measure_last  <= 1'b0;
+            select_final  <= 1'b0;
         end else begin
-            measure_count <= '0;
-            if (pair_start) begin
-                for (int c = 0; c < 4; c++)
-                    for (int p = 0; p < 3; p++) histogram[c][p] <= '0;
-            end
+            measure_count <= (state == MEASURE) ? measure_count + 8'd1 : 8'd0;
+            measure_last  <= (state == MEASURE) && (measure_count == 8'(MEASURE_CYCLES - 2));
+            select_final  <= select_final_next;
         end
     end
 
-    // WORD CLOCK HALF
-    // A toggle change that the falling-edge copy shows in the same cycle happened in the first
-    // half of the core cycle before the capturing edge. The same holds for the FIFO arrivals,
-    // because every word clock edge falls at the same point of the core cycle.
-    logic [3:0] activity_last;
-    logic [5:0] changes [4];
-    logic [5:0] early_changes [4];
-    logic [3:0] early_half;
+    // PAIRING SCHEDULE
+    logic [4:0] epoch;
+    logic [1:0] read_phase;
+    logic       strobe_due;
+    logic       read_strobe;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            for (int c = 0; c < 4; c++) begin
-                changes[c]       <= '0;
-                early_changes[c] <= '0;
-            end
-        end else if (state == MEASURE) begin
-            for (int c = 0; c < 4; c++) begin
-                if (activity[c] != activity_last[c]) begin
-                    changes[c] <= changes[c] + 6'd1;
-                    if (activity_fall[c] == activity[c]) early_changes[c] <= early_changes[c] + 6'd1;
-                end
-            end
-        end else if (pair_start) begin
-            for (int c = 0; c < 4; c++) begin
-                changes[c]       <= '0;
-                early_changes[c] <= '0;
-            end
-        end
-    end
+            state      <= DRAIN;
+            epoch      <= '0;
+            read_phase <= '0;
+        end else if (clear) begin
+            state <= DRAIN;
+        end else begin
+            epoch      <= epoch + 5'd1;
+            read_phase <= (read_phase == 2'd2) ? 2'd0 : read_phase + 2'd1;
 
-    for (genvar c = 0; c < 4; c++) begin : half_vote
-        assign early_half[c] = {early_changes[c], 1'b0} > {1'b0, changes[c]};
+            case (state)
+                MEASURE: if (measure_last) state <= SELECT;
+
+                SELECT: begin
+                    if (select_final && core_phase == 2'd2) begin
+                        state <= FLUSH;
+                        epoch <= '0;
+                    end
+                end
+
+                FLUSH: begin
+                    if (read_strobe) begin
+                        state      <= RUN;
+                        read_phase <= 2'd1;
+                    end
+                end
+
+                default: ;
+            endcase
+
+            if (pair_start) state <= MEASURE;
+        end
     end
 
     // ARRIVAL SELECTION
@@ -141,9 +123,14 @@ module adc_combine #(
     // up to three bits late is not a later sample. Each converter in turn is tried
     // as the earliest, and the choice with the smallest spread pairs every
     // converter with its nearest neighbours. The steps run once per pairing, one
-    // register stage each.
-    logic [3:0]        select_step;
+    // register stage each. The phase votes and the count check are formed beside
+    // each converter from its own histogram, which holds still from the first step on.
     logic [1:0]        candidate;
+    logic [6:0]        histogram [4][3];
+    logic [3:0]        first_wins;
+    logic [3:0]        second_wins;
+    logic [3:0]        early_half;
+    logic [3:0]        count_bad;
     logic [1:0]        mode [4];
     logic [6:0]        early [4];
     logic [6:0]        late [4];
@@ -157,16 +144,13 @@ module adc_combine #(
     logic [7:0]        best_offset [4];
     logic [8:0]        unwrapped [4];
     logic [3:0]        settle [4];
+    logic [4:0]        settle_read [4]; // settle plus the 7 cycles to the last flush epoch
     logic [3:0]        cut [4];
-    logic [4:0]        read_before;
-    logic [3:0]        first_wins;
-    logic [3:0]        second_wins;
-    logic [8:0]        total [4];
-    logic [3:0]        pair_bad;
+    logic [4:0]        read_last;    // flush epoch before the first read
     logic [8:0]        fine [4];
     logic [1:0][8:0]   fine_low;     // of converters 0 and 1, and of 2 and 3
     logic [1:0][8:0]   fine_high;
-    logic [3:0]        skew_pairs;   // a high and a low pair a cycle or more apart
+    logic              skew_any;     // a high and a low pair a cycle or more apart
 
     function automatic logic [7:0] modulo_sample(input logic [7:0] a, input logic [7:0] b);
         logic [8:0] difference;
@@ -178,7 +162,7 @@ module adc_combine #(
         return (a > b) ? a : b;
     endfunction
 
-    function automatic logic [3:0] latest(input logic [3:0] a, input logic [3:0] b);
+    function automatic logic [4:0] latest(input logic [4:0] a, input logic [4:0] b);
         return (a > b) ? a : b;
     endfunction
 
@@ -194,6 +178,11 @@ module adc_combine #(
         return 4'((10'(value) + 10'd63) >> 6);
     endfunction
 
+    // the same plus 7, with the 7 cycles added ahead of the shift
+    function automatic logic [4:0] ceiling_after(input logic [8:0] value);
+        return 5'((10'(value) + 10'd511) >> 6);
+    endfunction
+
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             select_step <= '0;
@@ -201,17 +190,13 @@ module adc_combine #(
             spread      <= '0;
             best_spread <= '0;
             best_base   <= '0;
-            read_before <= '0;
-            pair_bad    <= '0;
-            first_wins  <= '0;
-            second_wins <= '0;
+            read_last   <= '0;
             fine_low    <= '0;
             fine_high   <= '0;
-            skew_pairs  <= '0;
+            skew_any    <= 1'b0;
             for (int c = 0; c < 4; c++) begin
                 fine[c]        <= '0;
                 mode[c]        <= '0;
-                total[c]       <= '0;
                 early[c]       <= '0;
                 late[c]        <= '0;
                 centred[c]     <= '0;
@@ -221,24 +206,16 @@ module adc_combine #(
                 best_offset[c] <= '0;
                 unwrapped[c]   <= '0;
                 settle[c]      <= '0;
+                settle_read[c] <= '0;
                 cut[c]         <= '0;
             end
         end else if (state != SELECT) begin
             select_step <= '0;
             candidate   <= '0;
-            pair_bad    <= '0;
-            skew_pairs  <= '0;
+            skew_any    <= 1'b0;
         end else begin
             case (select_step)
                 // most frequent phase and its neighbours
-                4'd0: begin
-                    for (int c = 0; c < 4; c++) begin
-                        first_wins[c]  <= histogram[c][0] >= histogram[c][1] && histogram[c][0] >= histogram[c][2];
-                        second_wins[c] <= histogram[c][1] >= histogram[c][2];
-                        total[c]       <= 9'(histogram[c][0]) + 9'(histogram[c][1]) + 9'(histogram[c][2]);
-                    end
-                end
-
                 4'd1: begin
                     for (int c = 0; c < 4; c++) begin
                         if (first_wins[c]) begin
@@ -251,12 +228,11 @@ module adc_combine #(
                     end
                 end
 
-                // mean arrival, and a sample count off by more than one
+                // mean arrival
                 4'd2: begin
                     for (int c = 0; c < 4; c++) begin
-                        centred[c]  <= $signed({2'b00, mode[c], 6'd0}) + $signed({3'b000, late[c]})
-                                     - $signed({3'b000, early[c]});
-                        pair_bad[c] <= (total[c] < 9'(SAMPLES_MEASURED - 1)) || (total[c] > 9'(SAMPLES_MEASURED + 1));
+                        centred[c] <= $signed({2'b00, mode[c], 6'd0}) + $signed({3'b000, late[c]})
+                                    - $signed({3'b000, early[c]});
                     end
                 end
 
@@ -302,7 +278,10 @@ module adc_combine #(
                 end
 
                 4'd9: begin
-                    for (int c = 0; c < 4; c++) settle[c] <= ceiling_cycles(unwrapped[c]);
+                    for (int c = 0; c < 4; c++) begin
+                        settle[c]      <= ceiling_cycles(unwrapped[c]);
+                        settle_read[c] <= ceiling_after(unwrapped[c]);
+                    end
                     fine_low  <= {lower(fine[2], fine[3]), lower(fine[0], fine[1])};
                     fine_high <= {higher(fine[2], fine[3]), higher(fine[0], fine[1])};
                 end
@@ -310,8 +289,9 @@ module adc_combine #(
                 // drain cut and first read, in cycles from an epoch start at core phase 0
                 4'd10: begin
                     for (int c = 0; c < 4; c++) cut[c] <= 4'd4 + settle[c];
-                    read_before <= 5'd8 + 5'(latest(latest(settle[0], settle[1]), latest(settle[2], settle[3])));
-                    for (int p = 0; p < 4; p++) skew_pairs[p] <= fine_high[p / 2] >= fine_low[p % 2] + 9'd64;
+                    read_last <= latest(latest(settle_read[0], settle_read[1]), latest(settle_read[2], settle_read[3]));
+                    skew_any  <= fine_high[0] >= fine_low[0] + 9'd64 || fine_high[0] >= fine_low[1] + 9'd64
+                              || fine_high[1] >= fine_low[0] + 9'd64 || fine_high[1] >= fine_low[1] + 9'd64;
                 end
 
                 default: ;
@@ -322,70 +302,20 @@ module adc_combine #(
         end
     end
 
-    // READ SCHEDULE
-    // The read strobe is registered a cycle ahead, because it enables every
-    // sample register.
-    logic [4:0] epoch;
-    logic [1:0] read_phase;
-    logic       read_strobe;
-    logic [3:0] drain;
-
-    for (genvar c = 0; c < 4; c++) begin : drain_select
-        always_comb begin
-            case (state)
-                RUN:     drain[c] = 1'b0;
-                FLUSH:   drain[c] = (epoch < 5'(cut[c]));
-                default: drain[c] = 1'b1;
-            endcase
-        end
-    end
-
-    // DRAIN empties the FIFOs completely, later states read each arrival once.
-    assign fifo_read = (read_strobe || state == DRAIN) ? 4'hF : drain_read;
-
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) drain_read <= '0;
-        else          drain_read <= (state == DRAIN) ? 4'h0 : drain & arrived;
-    end
-
+    // READ STROBE
+    // A read is decided two cycles ahead, in strobe_due, and reaches each converter through a copy
+    // of the strobe beside it, because it enables every sample register. The pairing start, which
+    // cancels a read, is known a cycle ahead (pair_soon), and clear is taken in the last stage.
+    (* keep *)
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
-            state       <= DRAIN;
-            epoch       <= '0;
-            read_phase  <= '0;
-            read_strobe <= 1'b0;
-        end else if (clear) begin
-            state       <= DRAIN;
+            strobe_due  <= 1'b0;
             read_strobe <= 1'b0;
         end else begin
-            epoch       <= epoch + 5'd1;
-            read_phase  <= (read_phase == 2'd2) ? 2'd0 : read_phase + 2'd1;
-            read_strobe <= (state == FLUSH && epoch == read_before) || (state == RUN && read_phase == 2'd2);
-
-            case (state)
-                MEASURE: if (measure_count == 8'(MEASURE_CYCLES - 1)) state <= SELECT;
-
-                SELECT: begin
-                    if (select_step == 4'd11 && core_phase == 2'd2) begin
-                        state <= FLUSH;
-                        epoch <= '0;
-                    end
-                end
-
-                FLUSH: begin
-                    if (read_strobe) begin
-                        state      <= RUN;
-                        read_phase <= 2'd1;
-                    end
-                end
-
-                default: ;
-            endcase
-
-            if (pair_start) begin
-                state       <= MEASURE;
-                read_strobe <= 1'b0;
-            end
+            strobe_due  <= !clear && !pair_soon && !pair_start
+                         && ((state == RUN && read_phase == 2'd1)
+                             || (state == FLUSH && !read_strobe && epoch == read_last));
+            read_strobe <= strobe_due && !clear;
         end
     end
 
@@ -406,108 +336,257 @@ module adc_combine #(
         end
     end
 
-    always_ff @(posedge clk_core) begin
-        if (read_strobe) samples <= fifo_data;
-    end
+    // CONVERTER WATCH
+    // Each converter's reads, histograms, level watch and fault causes take registered copies of
+    // the controls above, placed beside them and decoded from the state and clear a cycle ahead,
+    // so no decode of the pairing state crosses the die in the cycle it is used.
+    logic [3:0] fault_event;
 
-    // LEVEL WATCH
-    // The level summed over a window is the time its samples wait, so a drift of
-    // the arrival moves it by one cycle and a whole-sample slip by three.
-    logic [WINDOW_WIDTH-1:0]   window_count;
-    logic                      window_end;
-    logic                      window_done;
-    logic                      compare;
-    logic                      reference_valid;
-    logic [SUM_WIDTH-1:0]      level_sum [4];
-    logic [SUM_WIDTH-1:0]      window_sum [4];
-    logic [SUM_WIDTH-1:0]      reference [4];
-    logic signed [SUM_WIDTH:0] difference [4];
-    logic [3:0]                deviation;
+    for (genvar c = 0; c < 4; c++) begin : watch
+        // CONTROL COPIES
+        (* keep *) logic       cleared;       // clear in the cycle before
+        (* keep *) logic       pair_near;
+        (* keep *) logic       read_near;
+        (* keep *) logic       drain_near;    // state DRAIN
+        (* keep *) logic       drain_open;    // arrivals drained
+        (* keep *) logic       measure_near;
+        (* keep *) logic       run_near;
+        (* keep *) logic       final_near;
+        (* keep *) logic [1:0] phase_near;
 
-    localparam logic signed [SUM_WIDTH:0] DEVIATION_BOUND = (SUM_WIDTH+1)'(DEVIATION_LIMIT);
-
-    assign window_end = (window_count == WINDOW_WIDTH'(WINDOW_CYCLES - 1));
-
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            window_count    <= '0;
-            window_done     <= 1'b0;
-            compare         <= 1'b0;
-            reference_valid <= 1'b0;
-            deviation       <= '0;
-            for (int c = 0; c < 4; c++) begin
-                level_sum[c]  <= '0;
-                window_sum[c] <= '0;
-                reference[c]  <= '0;
-                difference[c] <= '0;
+        (* keep *)
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) begin
+                cleared      <= 1'b0;
+                pair_near    <= 1'b0;
+                read_near    <= 1'b0;
+                drain_near   <= 1'b1;
+                drain_open   <= 1'b0;
+                measure_near <= 1'b0;
+                run_near     <= 1'b0;
+                final_near   <= 1'b0;
+                phase_near   <= 2'd0;
+            end else begin
+                cleared      <= clear;
+                pair_near    <= pair_soon && !clear;
+                read_near    <= strobe_due && !clear;
+                drain_near   <= clear || (state == DRAIN && !pair_start);
+                drain_open   <= !clear && (pair_start || state == MEASURE || state == SELECT
+                                           || (state == FLUSH && !read_strobe && epoch + 5'd1 < 5'(cut[c])));
+                measure_near <= !clear && (pair_start || (state == MEASURE && !measure_last));
+                run_near     <= !clear && !pair_start && (state == RUN || (state == FLUSH && read_strobe));
+                final_near   <= select_final_next;
+                phase_near   <= (phase_near == 2'd2) ? 2'd0 : phase_near + 2'd1;
             end
-        end else if (state != RUN || clear) begin
-            window_count    <= '0;
-            window_done     <= 1'b0;
-            compare         <= 1'b0;
-            reference_valid <= 1'b0;
-            deviation       <= '0;
-            for (int c = 0; c < 4; c++) level_sum[c] <= '0;
-        end else begin
-            window_count <= window_end ? '0 : window_count + 1'b1;
-            window_done  <= window_end;
-            compare      <= window_done && reference_valid;
-            if (window_done) reference_valid <= 1'b1;
+        end
 
-            for (int c = 0; c < 4; c++) begin
-                level_sum[c] <= window_end ? '0 : level_sum[c] + SUM_WIDTH'(level[c]);
-                if (window_end) window_sum[c] <= level_sum[c] + SUM_WIDTH'(level[c]);
-                if (window_done && !reference_valid) reference[c] <= window_sum[c];
+        // FIFO STATUS
+        // The FIFO level is taken into registers before any use, because its read
+        // side decodes the Gray pointer combinationally. An arrival is then found a
+        // cycle late from two registered levels and the entries that were taken.
+        // The older level is kept less the entries taken from it, so that finding
+        // an arrival is a plain compare and needs no adder.
+        logic [LEVEL_WIDTH-1:0] level;
+        logic [LEVEL_WIDTH-1:0] level_left;
+        logic                   taken;
+        logic                   arrived;
+        logic                   drain_read;
+
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) begin
+                taken      <= 1'b0;
+                level      <= '0;
+                level_left <= '0;
+                drain_read <= 1'b0;
+            end else begin
+                taken      <= fifo_read[c] & fifo_valid[c];
+                level      <= fifo_level[LEVEL_WIDTH*c +: LEVEL_WIDTH];
+                level_left <= level - LEVEL_WIDTH'(taken);
+                drain_read <= drain_open && arrived;
+            end
+        end
+
+        assign arrived = (level != level_left);
+
+        // DRAIN empties the FIFO completely, later states read each arrival once.
+        assign fifo_read[c] = read_near || drain_near || drain_read;
+
+        // SAMPLES
+        logic [95:0] sample_word;
+
+        always_ff @(posedge clk_core) begin
+            if (read_near) sample_word <= fifo_data[96*c +: 96];
+        end
+
+        assign samples[96*c +: 96] = sample_word;
+
+        // ARRIVAL HISTOGRAM
+        logic [6:0] phase_count [3];
+
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) begin
+                for (int p = 0; p < 3; p++) phase_count[p] <= '0;
+            end else if (measure_near) begin
+                if (arrived) phase_count[phase_near] <= phase_count[phase_near] + 7'd1;
+            end else if (pair_near) begin
+                for (int p = 0; p < 3; p++) phase_count[p] <= '0;
+            end
+        end
+
+        for (genvar p = 0; p < 3; p++) begin : bin_out
+            assign histogram[c][p] = phase_count[p];
+        end
+
+        // WORD CLOCK HALF
+        // A toggle change that the falling-edge copy shows in the same cycle happened in the first
+        // half of the core cycle before the capturing edge. The same holds for the FIFO arrivals,
+        // because every word clock edge falls at the same point of the core cycle.
+        logic       activity_last;
+        logic [5:0] changes;
+        logic [5:0] early_changes;
+
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) begin
+                changes       <= '0;
+                early_changes <= '0;
+            end else if (measure_near) begin
+                if (activity[c] != activity_last) begin
+                    changes <= changes + 6'd1;
+                    if (activity_fall[c] == activity[c]) early_changes <= early_changes + 6'd1;
+                end
+            end else if (pair_near) begin
+                changes       <= '0;
+                early_changes <= '0;
+            end
+        end
+
+        // PAIRING INPUTS
+        // Formed every cycle. They are read only while selecting, when the counts hold still.
+        logic [8:0] total;
+
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) begin
+                first_wins[c]  <= 1'b0;
+                second_wins[c] <= 1'b0;
+                early_half[c]  <= 1'b0;
+                total          <= '0;
+                count_bad[c]   <= 1'b0;
+            end else begin
+                first_wins[c]  <= phase_count[0] >= phase_count[1] && phase_count[0] >= phase_count[2];
+                second_wins[c] <= phase_count[1] >= phase_count[2];
+                early_half[c]  <= {early_changes, 1'b0} > {1'b0, changes};
+                total          <= 9'(phase_count[0]) + 9'(phase_count[1]) + 9'(phase_count[2]);
+                count_bad[c]   <= (total < 9'(SAMPLES_MEASURED - 1)) || (total > 9'(SAMPLES_MEASURED + 1));
+            end
+        end
+
+        // LEVEL WATCH
+        // The level summed over a window is the time its samples wait, so a drift of
+        // the arrival moves it by one cycle and a whole-sample slip by three. Every
+        // converter counts the windows itself. The watch stops a cycle after clear,
+        // with the state, and a deviation from the cycle of clear is not taken as a
+        // fault. The sums left over are always reloaded before they are compared.
+        logic [WINDOW_WIDTH-1:0]   window_count;
+        logic                      window_end;
+        logic                      window_done;
+        logic                      compare;
+        logic                      reference_valid;
+        logic [SUM_WIDTH-1:0]      level_sum;
+        logic [SUM_WIDTH-1:0]      window_sum;
+        logic [SUM_WIDTH-1:0]      reference;
+        logic signed [SUM_WIDTH:0] difference;
+        logic                      deviation;
+
+        assign window_end = (window_count == WINDOW_WIDTH'(WINDOW_CYCLES - 1));
+
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) begin
+                window_count    <= '0;
+                window_done     <= 1'b0;
+                compare         <= 1'b0;
+                reference_valid <= 1'b0;
+                deviation       <= 1'b0;
+                level_sum       <= '0;
+                window_sum      <= '0;
+                reference       <= '0;
+                difference      <= '0;
+            end else if (!run_near) begin
+                window_count    <= '0;
+                window_done     <= 1'b0;
+                compare         <= 1'b0;
+                reference_valid <= 1'b0;
+                deviation       <= 1'b0;
+                level_sum       <= '0;
+            end else begin
+                window_count <= window_end ? '0 : window_count + 1'b1;
+                window_done  <= window_end;
+                compare      <= window_done && reference_valid;
+                if (window_done) reference_valid <= 1'b1;
+
+                level_sum <= window_end ? '0 : level_sum + SUM_WIDTH'(level);
+                if (window_end) window_sum <= level_sum + SUM_WIDTH'(level);
+                if (window_done && !reference_valid) reference <= window_sum;
 
                 // window sum against the paired one, then the bound
-                difference[c] <= $signed({1'b0, window_sum[c]}) - $signed({1'b0, reference[c]});
-                deviation[c]  <= compare && (difference[c] >= DEVIATION_BOUND || difference[c] <= -DEVIATION_BOUND);
+                difference <= $signed({1'b0, window_sum}) - $signed({1'b0, reference});
+                deviation  <= compare && (difference >= DEVIATION_BOUND || difference <= -DEVIATION_BOUND);
             end
         end
-    end
 
-    // CLOCK ACTIVITY
-    logic [3:0] stopped;
-    logic [6:0] idle_count [4];
+        // CLOCK ACTIVITY
+        // stopped is registered with the idle count, so it equals a compare of the count.
+        logic [6:0] idle_count;
+        logic       changed;
+        logic       stopped;
 
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) begin
-            activity_last <= '0;
-            for (int c = 0; c < 4; c++) idle_count[c] <= '0;
-        end else begin
-            activity_last <= activity;
-            for (int c = 0; c < 4; c++) begin
-                if (activity[c] != activity_last[c]) idle_count[c] <= '0;
-                else if (!stopped[c])                idle_count[c] <= idle_count[c] + 7'd1;
+        assign changed = (activity[c] != activity_last);
+
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) begin
+                activity_last <= 1'b0;
+                idle_count    <= '0;
+                stopped       <= 1'b0;
+            end else begin
+                activity_last <= activity[c];
+                if (changed)       idle_count <= '0;
+                else if (!stopped) idle_count <= idle_count + 7'd1;
+                stopped <= !changed && (stopped || idle_count == 7'(ACTIVITY_LIMIT - 1));
             end
         end
-    end
 
-    for (genvar c = 0; c < 4; c++) begin : timeout
-        assign stopped[c] = (idle_count[c] == 7'(ACTIVITY_LIMIT));
+        // FAULT CAUSES
+        // A read finds its entry only if one was there a cycle earlier and not taken,
+        // so the fault is known in the read cycle and falls with the sample. The compare
+        // of the level with the entries taken is made a cycle ahead from the FIFO outputs.
+        logic empty;
+        logic underflow;
+
+        always_ff @(posedge clk_core or posedge rst_core) begin
+            if (rst_core) empty <= 1'b1;
+            else          empty <= fifo_level[LEVEL_WIDTH*c +: LEVEL_WIDTH] == LEVEL_WIDTH'(fifo_read[c] & fifo_valid[c]);
+        end
+
+        assign underflow      = read_near && empty;
+        assign fault_event[c] = stopped || !fifo_ready[c] || (lock_expected && !locked[c]) || underflow
+                             || (deviation && !cleared) || (final_near && (skew_any || count_bad[c]));
     end
 
     // FAULTS
-    logic [3:0] fault_event;
-    logic [3:0] underflow;
-
-    // A read finds its entry only if one was there a cycle earlier and not taken,
-    // so the fault is known in the read cycle and falls with the sample.
-    for (genvar c = 0; c < 4; c++) begin : empty_read
-        assign underflow[c] = read_strobe && (level[c] == LEVEL_WIDTH'(taken[c]));
-    end
-
-    assign fault_event = stopped | ~fifo_ready | ({4{lock_expected}} & ~locked) | underflow | deviation
-                       | ((state == SELECT && select_step == 4'd11) ? {4{|skew_pairs}} : 4'h0)
-                       | ((state == SELECT && select_step == 4'd11) ? pair_bad : 4'h0);
-
     // Faults hold through the alignment sequence and are cleared when pairing
     // starts, so a cause that is still present sets its bit again.
+    logic running;
+
+    (* keep *)
     always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core)        converter_fault <= '0;
-        else if (pair_start) converter_fault <= '0;
-        else                 converter_fault <= converter_fault | fault_event;
+        if (rst_core) begin
+            running         <= 1'b0;
+            converter_fault <= '0;
+        end else begin
+            running <= !clear && !pair_start && (state == RUN || (state == FLUSH && read_strobe));
+            if (pair_start) converter_fault <= '0;
+            else            converter_fault <= converter_fault | fault_event;
+        end
     end
 
-    assign receive_ok = (state == RUN) && (converter_fault == 4'h0);
+    assign receive_ok = running && (converter_fault == 4'h0);
 endmodule

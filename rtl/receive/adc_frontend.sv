@@ -5,6 +5,7 @@ module adc_frontend #(
 ) (
     input  logic              clk_core,
     input  logic              rst_core,
+    input  logic [3:0]        rst_converter,  // core side of each converter's crossings
     input  logic [3:0]        clk_word,
     input  logic [4:0]        eclk,
     input  logic [3:0]        rst_word,
@@ -71,27 +72,44 @@ module adc_frontend #(
             assign eclk_lane = {8{eclk[c]}};
         end
 
-        // WORD RESET LEAF
+        // WORD RESET LEAVES
         // The word logic, its crossing and the FIFO write side leave reset from a stage placed beside
-        // them, one cycle after rst_word. The deserializers keep rst_word, whose release the top level
-        // orders against the edge clock start. Configuration starts the stage in reset.
+        // them, one cycle after rst_word, and each half of the lane gearboxes from a copy of that stage
+        // placed beside its lanes. The deserializers keep rst_word, whose release the top level
+        // orders against the edge clock start. Configuration starts the stages in reset.
         // verilator lint_off PROCASSINIT
-        logic rst_word_leaf = 1'b1;
+        (* keep *) logic rst_word_leaf = 1'b1;
         // verilator lint_on PROCASSINIT
+        logic [1:0] rst_lane_leaf;
 
+        (* keep *)
         always_ff @(posedge clk_word[c] or posedge rst_word[c]) begin
             if (rst_word[c]) rst_word_leaf <= 1'b1;
             else             rst_word_leaf <= 1'b0;
         end
 
+        for (genvar g = 0; g < 2; g++) begin : lane_leaf
+            // verilator lint_off PROCASSINIT
+            (* keep *) logic held = 1'b1;
+            // verilator lint_on PROCASSINIT
+
+            (* keep *)
+            always_ff @(posedge clk_word[c] or posedge rst_word[c]) begin
+                if (rst_word[c]) held <= 1'b1;
+                else             held <= 1'b0;
+            end
+
+            assign rst_lane_leaf[g] = held;
+        end
+
         crossing_reset control_reset (
-            .clk_a(clk_word[c]), .rst_a(rst_word_leaf), .clk_b(clk_core), .rst_b(rst_core),
+            .clk_a(clk_word[c]), .rst_a(rst_word_leaf), .clk_b(clk_core), .rst_b(rst_converter[c]),
             .reset_a(reset_word_side), .reset_b(reset_core_side),
             .ready_a(ready_word_side), .ready_b(ready_core_side)
         );
 
         adc_word word (
-            .clk_word(clk_word[c]), .rst_deserializer(rst_word[c]), .rst_word(rst_word_leaf),
+            .clk_word(clk_word[c]), .rst_deserializer(rst_word[c]), .rst_word(rst_word_leaf), .rst_lanes(rst_lane_leaf),
             .rst_crossing(reset_word_side), .crossing_ready(ready_word_side),
             .eclk_frame(eclk[c]), .eclk_lane(eclk_lane),
             .lane(lane[8*c +: 8]), .frame(frame[c]),
@@ -138,7 +156,7 @@ module adc_frontend #(
         cdc_fifo #(.WIDTH(96), .DEPTH_LOG2(LEVEL_WIDTH - 1)) samples_fifo (
             .wr_clk(clk_word[c]), .wr_rst(rst_word_leaf), .wr_en(write_enable), .wr_data(write_data),
             .wr_ready(write_ready), .wr_level(write_level),
-            .rd_clk(clk_core), .rd_rst(rst_core), .rd_en(fifo_read[c]),
+            .rd_clk(clk_core), .rd_rst(rst_converter[c]), .rd_en(fifo_read[c]),
             .rd_data(fifo_data[96*c +: 96]), .rd_valid(fifo_valid[c]),
             .rd_level(fifo_level[LEVEL_WIDTH*c +: LEVEL_WIDTH]), .rd_side_ready(fifo_side_ready)
         );
@@ -149,16 +167,19 @@ module adc_frontend #(
     // SEQUENCE
     logic       clear;
     logic       lock_expected;
+    logic       pair_soon;
     logic       pair_start;
     logic       serial_start;
     logic [7:0] serial_data;
     logic       serial_busy;
     logic       serial_select;
 
+    assign clear = realign;
+
     adc_sequence #(.SETTLE_CYCLES(SETTLE_CYCLES), .ALIGN_LIMIT(ALIGN_LIMIT)) sequencer (
-        .clk_core(clk_core), .rst_core(rst_core), .realign(realign), .locked(locked),
-        .clear(clear), .align_request(align_request), .lock_expected(lock_expected),
-        .pair_start(pair_start), .serial_start(serial_start), .serial_data(serial_data),
+        .clk_core(clk_core), .rst_core(rst_core), .clear(clear), .locked(locked),
+        .align_request(align_request), .lock_expected(lock_expected),
+        .pair_soon(pair_soon), .pair_start(pair_start), .serial_start(serial_start), .serial_data(serial_data),
         .serial_busy(serial_busy)
     );
 
@@ -172,8 +193,8 @@ module adc_frontend #(
 
     // PAIRING AND READ
     adc_combine #(.LEVEL_WIDTH(LEVEL_WIDTH)) combine (
-        .clk_core(clk_core), .rst_core(rst_core), .clear(clear), .pair_start(pair_start),
-        .lock_expected(lock_expected), .locked(locked), .frame_offset(frame_offset),
+        .clk_core(clk_core), .rst_core(rst_core), .clear(clear), .pair_soon(pair_soon),
+        .pair_start(pair_start), .lock_expected(lock_expected), .locked(locked), .frame_offset(frame_offset),
         .activity(activity), .activity_fall(activity_fall),
         .fifo_ready(fifo_ready), .fifo_valid(fifo_valid), .fifo_level(fifo_level),
         .fifo_data(fifo_data), .fifo_read(fifo_read),

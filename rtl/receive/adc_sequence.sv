@@ -5,11 +5,11 @@ module adc_sequence #(
 ) (
     input  logic       clk_core,
     input  logic       rst_core,
-    input  logic       realign,
+    input  logic       clear,           // realign
     input  logic [3:0] locked,          // aligned on the latest request
-    output logic       clear,           // restart pairing, clear faults
     output logic       align_request,
     output logic       lock_expected,
+    output logic       pair_soon,       // pair_start follows unless cleared
     output logic       pair_start,
     output logic       serial_start,
     output logic [7:0] serial_data,
@@ -27,10 +27,8 @@ module adc_sequence #(
     state_t                 state;
     logic [TIMER_WIDTH-1:0] timer;
 
-    assign clear         = realign;
     assign align_request = (state == REQUEST);
-    assign pair_start    = (state == PAIR);
-    assign serial_start  = !realign && !serial_busy && (state == TEST_START || state == NORMAL_START);
+    assign serial_start  = !clear && !serial_busy && (state == TEST_START || state == NORMAL_START);
     assign serial_data   = (state == TEST_START) ? TEST_DESKEW : TEST_OFF;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
@@ -38,7 +36,7 @@ module adc_sequence #(
             state         <= IDLE;
             timer         <= '0;
             lock_expected <= 1'b0;
-        end else if (realign) begin
+        end else if (clear) begin
             state         <= TEST_START;
             timer         <= '0;
             lock_expected <= 1'b0;
@@ -83,6 +81,22 @@ module adc_sequence #(
 
                 default: ;
             endcase
+        end
+    end
+
+    // PAIRING START
+    // Both flags are registered, so the pairing start is known a cycle ahead in the combine stage.
+    // pair_soon marks the last settle cycle and pair_start the PAIR state. Both are kept, so that
+    // pair_start stays apart from the combine stage's copies.
+    (* keep *)
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            pair_soon  <= 1'b0;
+            pair_start <= 1'b0;
+        end else begin
+            pair_soon  <= !clear && ((state == NORMAL_SETTLE && timer == TIMER_WIDTH'(SETTLE_CYCLES - 2))
+                                     || (state == NORMAL_WRITE && !serial_busy && SETTLE_CYCLES == 1));
+            pair_start <= pair_soon && !clear;
         end
     end
 endmodule

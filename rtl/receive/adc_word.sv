@@ -7,6 +7,7 @@ module adc_word #(
     input  logic        clk_word,
     input  logic        rst_deserializer, // rst_word of the converter, IDDRX2F only
     input  logic        rst_word,         // its leaf, released a cycle later
+    input  logic [1:0]  rst_lanes,        // copies of the leaf, lanes 0 to 3 and 4 to 7
     input  logic        rst_crossing,     // word side of the joint crossing reset
     input  logic        crossing_ready,
     input  logic        eclk_frame,
@@ -41,20 +42,30 @@ module adc_word #(
     end
 
     // WORD PHASE
+    // tick and the FIFO write enable are registered copies of phase 0, which follows phase 2.
     logic [1:0] phase;
     logic       slip_pending;
     logic       tick;
 
-    assign tick = (phase == 2'd0);
-
+    // Kept, so that tick and write_tick stay two registers.
+    (* keep *)
     always_ff @(posedge clk_word or posedge rst_word) begin
         if (rst_word) begin
             phase <= 2'd0;
-        end else if (phase == 2'd2) begin
-            phase <= 2'd0;
-        end else if (!(phase == 2'd1 && slip_pending)) begin
-            phase <= phase + 2'd1;
+            tick  <= 1'b1;
+        end else begin
+            tick <= (phase == 2'd2);
+            if (phase == 2'd2)                          phase <= 2'd0;
+            else if (!(phase == 2'd1 && slip_pending))  phase <= phase + 2'd1;
         end
+    end
+
+    (* keep *) logic write_tick;
+
+    (* keep *)
+    always_ff @(posedge clk_word or posedge rst_word) begin
+        if (rst_word) write_tick <= 1'b1;
+        else          write_tick <= (phase == 2'd2);
     end
 
     // GEARBOXES
@@ -72,16 +83,32 @@ module adc_word #(
         .position(frame_position), .word(frame_word)
     );
 
+    // The lane positions sit with their gearboxes, under the reset leaf of their half, and move
+    // on registered commands from the alignment below.
+    logic       position_clear;
+    logic [7:0] position_load;
+    logic [3:0] position_next;
+
     for (genvar l = 0; l < 8; l++) begin : gearbox
+        logic [3:0] position;
+
+        always_ff @(posedge clk_word or posedge rst_lanes[l / 4]) begin
+            if (rst_lanes[l / 4])      position <= '0;
+            else if (position_clear)   position <= '0;
+            else if (position_load[l]) position <= position_next;
+        end
+
+        assign lane_position[l] = position;
+
         adc_lane lane_gearbox (
-            .clk_word(clk_word), .rst_word(rst_word), .bits(lane_bits[l]), .phase(phase),
+            .clk_word(clk_word), .rst_word(rst_lanes[l / 4]), .bits(lane_bits[l]), .phase(phase),
             .position(lane_position[l]), .word(lane_word[l])
         );
 
         assign write_data[12*l +: 12] = lane_word[l];
     end
 
-    assign write_enable = tick;
+    assign write_enable = write_tick;
 
     // REQUEST HANDSHAKE
     logic request_seen;
@@ -140,23 +167,52 @@ module adc_word #(
 
     for (genvar l = 0; l < 8; l++) begin : lane_check
         assign lane_seen[l] = lane_locked[l] | ~(lane_miss[l] | ~lane_match[l]);
-        assign lane_near[l] = (lane_position[l] >= {2'b00, frame_offset})
-                            && (lane_position[l] <= {2'b10, frame_offset});
+
+        always_ff @(posedge clk_word) begin
+            lane_near[l] <= (lane_position[l] >= {2'b00, frame_offset})
+                         && (lane_position[l] <= {2'b10, frame_offset});
+        end
     end
 
     // JUDGEMENT INPUTS
     // These registers follow their inputs without a reset. What they read changes only when the
     // state machine judges, at least three cycles apart, or in START, whose counter values are
-    // taken directly, so every one is current again by the next judgement.
+    // taken directly, so every one is current again by the next judgement. The lane window check
+    // takes one register more and is still current by then.
+    logic settle_done_next;
+    logic check_done_next;
+
+    assign settle_done_next = (state == START) ? (SETTLE_WORDS == 0) : (settle == 0);
+    assign check_done_next  = (state == START) ? (CHECK_WORDS == 1) : (check == 2'(CHECK_WORDS - 1));
+
     always_ff @(posedge clk_word) begin
         lane_found  <= lane_seen;
         all_found   <= &lane_seen;
         all_match   <= &lane_match;
         all_near    <= &lane_near;
-        settle_done <= (state == START) ? (SETTLE_WORDS == 0) : (settle == 0);
-        check_done  <= (state == START) ? (CHECK_WORDS == 1) : (check == 2'(CHECK_WORDS - 1));
+        settle_done <= settle_done_next;
+        check_done  <= check_done_next;
         sweep_done  <= (sweep == 4'd11);
         verify_done <= (verify == 7'(VERIFY_WORDS - 1));
+    end
+
+    // LANE POSITION COMMANDS
+    // The position moves of a judgement are decided a cycle ahead, in the compare cycle, from the
+    // values the judgement inputs take next, so they reach the gearboxes as registered commands in
+    // the judgement cycle. A realign request taken in the judgement cycle itself still lets a move
+    // through, which is harmless because the lane sweep starts again from position 0.
+    always_ff @(posedge clk_word or posedge rst_word) begin
+        if (rst_word) begin
+            position_clear <= 1'b0;
+            position_load  <= '0;
+            position_next  <= '0;
+        end else begin
+            position_clear <= compared && !request_new && (state == FRAME || state == START)
+                           && settle_done_next && frame_match && check_done_next;
+            position_load  <= {8{compared && !request_new && state == LANES && frame_match && settle_done_next
+                                 && check_done_next && sweep != 4'd11}} & ~lane_seen;
+            position_next  <= sweep + 4'd1;
+        end
     end
 
     // The aligned flag falls one cycle before the echo changes, so clk_core never
@@ -178,7 +234,6 @@ module adc_word #(
             settle       <= '0;
             check        <= '0;
             verify       <= '0;
-            for (int l = 0; l < 8; l++) lane_position[l] <= '0;
         end else begin
             if (phase == 2'd1) slip_pending <= 1'b0;
 
@@ -204,7 +259,6 @@ module adc_word #(
                                 check       <= '0;
                                 lane_locked <= '0;
                                 lane_miss   <= '0;
-                                for (int l = 0; l < 8; l++) lane_position[l] <= '0;
                             end
                         end else begin
                             // past the fourth offset the word phase slips a whole group
@@ -241,9 +295,6 @@ module adc_word #(
                                 end
                             end else begin
                                 sweep <= sweep + 4'd1;
-                                for (int l = 0; l < 8; l++) begin
-                                    if (!lane_found[l]) lane_position[l] <= sweep + 4'd1;
-                                end
                             end
                         end
                     end

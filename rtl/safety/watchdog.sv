@@ -49,8 +49,9 @@ module watchdog #(
 
     // TRIP AND RELEASE
     // Configuration starts the watchdog tripped, which simulation takes from the initializer.
+    // Kept by name, because the floorplan holds it beside the reset synchronizers that it drives.
     // verilator lint_off PROCASSINIT
-    logic tripped = 1'b1;
+    (* keep *) logic tripped = 1'b1;
     // verilator lint_on PROCASSINIT
     logic [$clog2(HOLD_CYCLES+1)-1:0] hold;
 

@@ -69,8 +69,9 @@ module reset_control #(
     end
 
     // Set once both PLLs have locked after configuration, so a later memory PLL loss resets clk_hram alone.
+    // Kept by name for the floorplan, like the watchdog's trip.
     // verilator lint_off PROCASSINIT
-    logic power_on_done = 1'b0;
+    (* keep *) logic power_on_done = 1'b0;
     // verilator lint_on PROCASSINIT
 
     always_ff @(posedge clk_watchdog or posedge rst_watchdog) begin
@@ -78,12 +79,19 @@ module reset_control #(
         else if (!trip && mem_ready)      power_on_done <= 1'b1;
     end
 
+    // CONVERTER D PLL
+    // Its lock is sampled beside the PLL, so the word reset of converter D has no input from the
+    // far corner of the die.
+    logic d_lock_sync;
+
+    sync_bit d_lock_cross (.clk(clk_watchdog), .rst(rst_watchdog), .d(pll_d_lock), .q(d_lock_sync));
+
     // SOURCES
     logic system_hold;
 
     assign system_hold = trip | ~power_on_done;
 
-    assign deser_restart = {system_hold | request_word[3] | ~pll_d_lock,
+    assign deser_restart = {system_hold | request_word[3] | ~d_lock_sync,
                             {3{system_hold}} | request_word[2:0]};
 
     // DOMAIN RESETS

@@ -87,7 +87,7 @@ module veritate_top (
 
     // RESET TREES
     // Every flip-flop of the core processing sits three stages below the processing reset_sync and
-    // every flip-flop of clk_tx one stage below the transmit reset_sync, so each domain leaves reset
+    // every flip-flop of clk_tx two stages below the transmit reset_sync, so each domain leaves reset
     // in one cycle while no stage drives more than one unit or region (clock and reset plan, section
     // Reset trees). rst_core_processing and rst_tx are leaves like the others. The processing stages
     // are plain registers, so the placer can put each beside what it drives; the clk_tx stages set
@@ -97,8 +97,6 @@ module veritate_top (
     logic [10:0] rst_band_group;
     logic [5:0]  rst_beam_copy;
     logic [31:0] rst_beam_unit;
-    logic rst_tx;
-    logic [1:0] rst_tx_edge;
     // verilator lint_off SYNCASYNCNET
     logic rst_core_processing;   // also sampled as data by the register file
     // verilator lint_on SYNCASYNCNET
@@ -110,10 +108,10 @@ module veritate_top (
     reset_stage #(.STAGES(3), .ASYNC(1'b0)) ring_leaf (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_ring));
     reset_stage #(.STAGES(3), .ASYNC(1'b0)) transmit_leaf (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_transmit));
 
-    // Band split and channel units: one stage for the band split, one for each group, then one leaf
-    // per group for its copies, its lanes and the three channel units of its column group, so each
-    // column group of the floorplan holds one reset net, as every tile's flip-flops share theirs.
-    // Beamformer: one stage for the unit, one for each copy of the delay bus, then the copy.
+    // Band split and channel units: one stage for the band split, one for each group, then a leaf for
+    // the group (its copies and lanes) and one for each channel unit of its column group, so no leaf
+    // drives more than one floorplan region. Beamformer: one stage for the unit, one for each copy of
+    // the delay bus, then the copy.
     logic rst_bands_unit, rst_beams_unit;
     logic [10:0] rst_bands_group;
     logic [5:0] rst_beams_copy;
@@ -124,6 +122,10 @@ module veritate_top (
     for (genvar g = 0; g < 11; g++) begin : band_group
         reset_stage #(.ASYNC(1'b0)) group_stage (.clk(clk_core), .rst_in(rst_bands_unit), .rst_out(rst_bands_group[g]));
         reset_stage #(.ASYNC(1'b0)) group_leaf (.clk(clk_core), .rst_in(rst_bands_group[g]), .rst_out(rst_band_group[g]));
+
+        for (genvar c = 3 * g; c < 3 * g + 3 && c < 32; c++) begin : unit
+            reset_stage #(.ASYNC(1'b0)) unit_leaf (.clk(clk_core), .rst_in(rst_bands_group[g]), .rst_out(rst_beam_unit[c]));
+        end
     end
 
     reset_stage #(.ASYNC(1'b0)) beams_unit (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_beams_unit));
@@ -134,15 +136,27 @@ module veritate_top (
         reset_stage #(.ASYNC(1'b0)) copy_leaf (.clk(clk_core), .rst_in(rst_beams_copy[k]), .rst_out(rst_beam_copy[k]));
     end
 
-    for (genvar c = 0; c < 32; c++) begin : beam_unit
-        assign rst_beam_unit[c] = rst_band_group[c / 3];
-    end
+    // Transmit: the sequence registers and edge copies, the driver enable, and for each edge one
+    // stage, then a leaf per group of four channels for their copies, channels and pulser I/O
+    // registers. Every clk_tx flip-flop sits two stages below the transmit reset_sync. The enable
+    // and its permit synchronizer take a leaf of their own beside the pin, which also keeps
+    // synthesis from merging that synchronizer with the sequencer's.
+    localparam int TX_GROUPS = 4;
 
-    // Transmit: the sequence registers, and each edge's copies, channels and pulser I/O registers.
-    reset_stage tx_leaf (.clk(clk_tx), .rst_in(rst_tx_root), .rst_out(rst_tx));
+    logic                   rst_tx;
+    logic                   rst_tx_enable;
+    logic [1:0]             rst_tx_branch;
+    logic [2*TX_GROUPS-1:0] rst_tx_edge;
+
+    reset_stage #(.STAGES(2)) tx_leaf (.clk(clk_tx), .rst_in(rst_tx_root), .rst_out(rst_tx));
+    reset_stage #(.STAGES(2)) enable_leaf (.clk(clk_tx), .rst_in(rst_tx_root), .rst_out(rst_tx_enable));
 
     for (genvar e = 0; e < 2; e++) begin : tx_edge
-        reset_stage edge_leaf (.clk(clk_tx), .rst_in(rst_tx_root), .rst_out(rst_tx_edge[e]));
+        reset_stage edge_stage (.clk(clk_tx), .rst_in(rst_tx_root), .rst_out(rst_tx_branch[e]));
+
+        for (genvar g = 0; g < TX_GROUPS; g++) begin : tx_group
+            reset_stage group_leaf (.clk(clk_tx), .rst_in(rst_tx_branch[e]), .rst_out(rst_tx_edge[TX_GROUPS * e + g]));
+        end
     end
 
     // CONVERTER FRONT END
@@ -156,8 +170,18 @@ module veritate_top (
 
     assign realign = realign_line | realign_request;
 
+    // The core side of each converter's crossings takes a leaf of its own beside the converter.
+    logic       rst_adc_stage;
+    logic [3:0] rst_converter;
+
+    reset_stage #(.STAGES(2), .ASYNC(1'b0)) converter_stage (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_adc_stage));
+
+    for (genvar c = 0; c < 4; c++) begin : converter_leaf
+        reset_stage #(.ASYNC(1'b0)) leaf (.clk(clk_core), .rst_in(rst_adc_stage), .rst_out(rst_converter[c]));
+    end
+
     adc_frontend adc (
-        .clk_core, .rst_core(rst_adc),
+        .clk_core, .rst_core(rst_adc), .rst_converter,
         .clk_word, .eclk, .rst_word,
         .lane(adc_lane_p), .frame(adc_fco_p),
         .sample_valid, .samples, .sample_index, .receive_ok, .converter_fault,
@@ -382,7 +406,7 @@ module veritate_top (
     logic [63:0] pulser_d;
     logic        permit_tx;
 
-    transmit_sequencer transmit (
+    transmit_sequencer #(.EDGE_GROUPS(TX_GROUPS)) transmit (
         .clk_core, .rst_core(rst_transmit),
         .command_valid, .command_transmit, .command_idle, .answer_valid, .answer_fired,
         .transmit_ready, .transmit_stopped,
@@ -393,16 +417,18 @@ module veritate_top (
         .pulser_d, .hvmux_clk, .hvmux_data, .hvmux_latch, .hvmux_clear_n
     );
 
-    sync_bit permit_tx_cross (.clk(clk_tx), .rst(rst_tx), .d(permit), .q(permit_tx));
+    sync_bit permit_tx_cross (.clk(clk_tx), .rst(rst_tx_enable), .d(permit), .q(permit_tx));
 
     // PULSER OUTPUT REGISTERS
-    // Every pulser bit and the driver enable sit in their I/O cells, cleared asynchronously by rst_tx,
-    // which the watchdog asserts without any PLL clock.
+    // Every pulser bit and the driver enable sit in their I/O cells, cleared asynchronously by leaves
+    // of the clk_tx tree, which the watchdog asserts without any PLL clock. Pulser bits 8g to 8g + 7
+    // belong to channels 4g to 4g + 3 and take their group's leaf.
     for (genvar i = 0; i < 64; i++) begin : pulser_register
-        OFS1P3DX output_register (.D(pulser_d[i]), .SP(1'b1), .SCLK(clk_tx), .CD(rst_tx_edge[i / 32]), .Q(pulser[i]));
+        OFS1P3DX output_register (.D(pulser_d[i]), .SP(1'b1), .SCLK(clk_tx), .CD(rst_tx_edge[i / (32 / TX_GROUPS)]),
+                                  .Q(pulser[i]));
     end
 
-    OFS1P3DX enable_register (.D(permit_tx), .SP(1'b1), .SCLK(clk_tx), .CD(rst_tx), .Q(pulser_enable));
+    OFS1P3DX enable_register (.D(permit_tx), .SP(1'b1), .SCLK(clk_tx), .CD(rst_tx_enable), .Q(pulser_enable));
 
     // The configuration flash stays deselected after configuration.
     assign flash_cs_n = 1'b1;

@@ -27,7 +27,7 @@ module transmit_link (
 
     // CORE SIDE
     logic       acknowledge_sync, acknowledge_seen;
-    logic       pending;
+    logic       pending, pending_next;
 
     always_ff @(posedge clk_core or posedge reset_core) begin
         if (reset_core) begin
@@ -43,32 +43,47 @@ module transmit_link (
 
     // A command that meets a crossing in reset is answered refused here, and so is one left
     // pending when the crossing resets, because the transmit side has then lost it.
+    always_comb begin
+        pending_next = pending;
+        if (command_valid && command_idle) begin
+            if (core_ready) pending_next = 1'b1;
+        end else if (pending && (!core_ready || acknowledge_sync != acknowledge_seen)) begin
+            pending_next = 1'b0;
+        end
+    end
+
+    (* keep *)
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             pending      <= 1'b0;
             answer_valid <= 1'b0;
             answer_fired <= 1'b0;
         end else begin
+            pending      <= pending_next;
             answer_valid <= 1'b0;
             answer_fired <= 1'b0;
             if (command_valid && command_idle) begin
-                if (core_ready) begin
-                    pending <= 1'b1;
-                end else begin
-                    answer_valid <= 1'b1;
-                end
+                if (!core_ready) answer_valid <= 1'b1;
             end else if (pending && !core_ready) begin
-                pending      <= 1'b0;
                 answer_valid <= 1'b1;
             end else if (pending && acknowledge_sync != acknowledge_seen) begin
-                pending      <= 1'b0;
                 answer_valid <= 1'b1;
                 answer_fired <= fired_held;
             end
         end
     end
 
-    assign command_idle = ~pending;
+    // A copy of pending drives command_idle, so the placer can put it beside the line control
+    // while pending stays with the crossing. Both are kept, or synthesis merges them.
+    (* keep *) logic pending_copy;
+
+    (* keep *)
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) pending_copy <= 1'b0;
+        else          pending_copy <= pending_next;
+    end
+
+    assign command_idle = ~pending_copy;
 
     // TRANSMIT SIDE
     logic request_sync, request_seen;

@@ -1,6 +1,7 @@
 // Transmit sequencer: HV mux load, per-channel delays and the shared pulse pattern.
 module transmit_sequencer #(
-    parameter int MUX_HALF_PERIOD = 2      // clk_tx cycles per hvmux_clk half period
+    parameter int MUX_HALF_PERIOD = 2,     // clk_tx cycles per hvmux_clk half period
+    parameter int EDGE_GROUPS = 1          // channel groups of each pulser edge
 ) (
     // CORE SIDE
     input  logic        clk_core,
@@ -22,10 +23,11 @@ module transmit_sequencer #(
 
     // TRANSMIT SIDE
     input  logic        clk_tx,
-    // Leaves of one reset tree, asynchronous and released in the same cycle: the sequence registers,
-    // and the copies and channels of each edge (clock and reset plan, section Reset trees).
+    // Leaves of one reset tree, asynchronous and released in the same cycle: the sequence registers
+    // and edge copies, and the copies and channels of each channel group, leaf e * EDGE_GROUPS + g
+    // for group g of edge e (clock and reset plan, section Reset trees).
     input  logic        rst_tx,
-    input  logic [1:0]  rst_tx_edge,
+    input  logic [2*EDGE_GROUPS-1:0] rst_tx_edge,
     output logic [63:0] pulser_d,          // D of the pulser I/O registers
     output logic        hvmux_clk,
     output logic        hvmux_data,
@@ -38,7 +40,8 @@ module transmit_sequencer #(
     localparam logic [PHASE_WIDTH-1:0] PHASE_RISE = PHASE_WIDTH'(MUX_HALF_PERIOD);
     localparam logic [7:0] LAST_BIT_SLOT = 8'd128;
     localparam logic [7:0] LATCH_SLOT = 8'd130;
-    localparam logic [11:0] FIRE_END = 12'd2116;    // last window closes at step 2111
+    localparam logic [11:0] FIRE_END = 12'd2117;    // last window closes at step 2112
+    localparam int GROUP_CHANNELS = 16 / EDGE_GROUPS;
 
     localparam logic [3:0] TABLE_MUX = 4'd9;
     localparam logic [3:0] TABLE_DELAY = 4'd11;
@@ -62,9 +65,9 @@ module transmit_sequencer #(
     end
 
     // The pattern table has a copy in every channel beside its pulser bank. Its write is decoded
-    // and registered here and registered again beside each bank, two cycles after the table bus
-    // (three after the register file, whose write reaches this unit through a registered copy), so
-    // the table bus never reaches the die's edges with a decode in the same cycle.
+    // and registered here, then registered for each edge and again beside each channel group,
+    // three cycles after the table bus (four after the register file, whose write reaches this unit
+    // through a registered copy), so the table bus never reaches the die's edges in one cycle.
     logic       pattern_write;
     logic [5:0] pattern_address;
     logic [1:0] pattern_value;
@@ -166,34 +169,40 @@ module transmit_sequencer #(
 
     state_t      state;
     logic        enable;
-    logic        window_long;              // pulse length of two steps or more
-    logic [5:0]  last_index;               // pulse length less one
-    logic        length_nonzero;
     logic [15:0] settle_count;
     logic [7:0]  slot;
     logic [PHASE_WIDTH-1:0] phase;
     logic        slot_start;
-    logic        bit_slot;
+    logic        bit_slot;                 // slot is 1 to LAST_BIT_SLOT, kept as a register
+    logic        advance;                  // element steps on at this slot start
     logic [6:0]  element;
-    logic [11:0] step;
+    logic [11:0] step;                     // a cycle ahead of the channels' view
     logic        stopped;
     logic        accept;
     logic        firing;                   // state is FIRE, kept as a register for its fanout
+    logic        gating;                   // state is SETTLE or FIRE, the window of the pulser gate
+
+    // Transmit settings, loaded one cycle after the request is accepted
+    logic        copy;
+    logic [15:0] settle_length;
+    logic        window_long;              // pulse length of two steps or more
+    logic [5:0]  last_index;               // pulse length less one
+    logic        length_nonzero;
 
     assign enable        = permit_tx & link_ready;
     assign slot_start    = phase == '0;
-    assign bit_slot      = slot >= 8'd1 && slot <= LAST_BIT_SLOT;
+    assign advance       = state == SHIFT && slot_start && slot != '0;
     assign respond_fired = (state == IDLE) & permit_tx;
     assign accept        = request && respond_fired;
 
+    // The channels see the step counter through two copy registers, so the counter runs a cycle
+    // ahead of their view: it is already 1 in the first FIRE cycle.
     always_ff @(posedge clk_tx or posedge rst_tx) begin
         if (rst_tx) begin
             state          <= IDLE;
-            window_long    <= 1'b0;
-            last_index     <= '0;
-            length_nonzero <= 1'b0;
             settle_count   <= '0;
             slot           <= '0;
+            bit_slot       <= 1'b0;
             phase          <= '0;
             element        <= '0;
             step           <= '0;
@@ -201,31 +210,30 @@ module transmit_sequencer #(
             hvmux_latch    <= 1'b0;
             stopped        <= 1'b1;
             firing         <= 1'b0;
+            gating         <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
                     if (accept) begin
-                        state          <= SHIFT;
-                        length_nonzero <= pulse_length != '0;
-                        window_long    <= pulse_length >= 7'd2;
-                        last_index     <= pulse_length > 7'd64 ? 6'd63 : 6'(pulse_length - 7'd1);
-                        settle_count   <= mux_settle;
-                        slot           <= '0;
-                        phase          <= '0;
-                        element        <= 7'd127;
-                        stopped        <= 1'b0;
+                        state    <= SHIFT;
+                        slot     <= '0;
+                        bit_slot <= 1'b0;
+                        phase    <= '0;
+                        element  <= 7'd127;
+                        stopped  <= 1'b0;
                     end
                 end
 
                 SHIFT: begin
                     phase <= phase + 1'b1;
                     if (phase == PHASE_LAST) begin
-                        phase <= '0;
-                        slot  <= slot + 1'b1;
+                        phase    <= '0;
+                        slot     <= slot + 1'b1;
+                        bit_slot <= slot < LAST_BIT_SLOT;
                     end
 
                     // element advances at the start of each bit slot, three cycles ahead of its use
-                    if (slot_start && slot != '0) element <= element - 1'b1;
+                    if (advance) element <= element - 1'b1;
 
                     if (slot_start && (bit_slot || slot == LAST_BIT_SLOT + 1'b1)) hvmux_clk <= 1'b0;
                     if (phase == PHASE_RISE && bit_slot) hvmux_clk <= 1'b1;
@@ -233,7 +241,13 @@ module transmit_sequencer #(
                     if (slot_start && slot == LATCH_SLOT + 1'b1) begin
                         hvmux_latch <= 1'b0;
                         state       <= SETTLE;
+                        gating      <= 1'b1;
                     end
+
+                    // The channels compare step four cycles late, so it must already be zero
+                    // when a one-cycle settle begins.
+                    settle_count <= settle_length;
+                    step         <= '0;
                 end
 
                 SETTLE: begin
@@ -242,6 +256,7 @@ module transmit_sequencer #(
                     if (settle_count == '0) begin
                         state  <= FIRE;
                         firing <= 1'b1;
+                        step   <= 12'd1;
                     end
                 end
 
@@ -251,6 +266,7 @@ module transmit_sequencer #(
                         state   <= IDLE;
                         stopped <= 1'b1;
                         firing  <= 1'b0;
+                        gating  <= 1'b0;
                     end
                 end
 
@@ -265,33 +281,48 @@ module transmit_sequencer #(
                 hvmux_latch <= 1'b0;
                 stopped     <= 1'b1;
                 firing      <= 1'b0;
+                gating      <= 1'b0;
             end
         end
     end
 
     // TRANSMIT PARAMETERS
-    // Copied from the held core registers a cycle after the request is accepted, so the core
-    // may prepare its next command while this transmit runs. The core keeps them until it sees
-    // the answer, at least two clk_core cycles later.
-    logic [63:0] group;
-    logic        copy;
+    // Copied a cycle after the request is accepted, from the held core registers and from the
+    // quasi-static settings, so that none of them lies on the accept path. The core may prepare
+    // its next command while this transmit runs, and keeps the held registers until it sees the
+    // answer, at least two clk_core cycles later.
+    logic [63:0] fields;                   // mux groups, rotated so that the top field is element's
 
     always_ff @(posedge clk_tx or posedge rst_tx) begin
-        if (rst_tx) copy <= 1'b0;
-        else        copy <= accept;
-    end
-
-    always_ff @(posedge clk_tx) begin
-        if (copy) group <= held_group;
+        if (rst_tx) begin
+            copy           <= 1'b0;
+            settle_length  <= '0;
+            length_nonzero <= 1'b0;
+            window_long    <= 1'b0;
+            last_index     <= '0;
+        end else begin
+            copy <= accept;
+            if (copy) begin
+                settle_length  <= mux_settle;
+                length_nonzero <= pulse_length != '0;
+                window_long    <= pulse_length >= 7'd2;
+                last_index     <= pulse_length > 7'd64 ? 6'd63 : 6'(pulse_length - 7'd1);
+            end
+        end
     end
 
     // HV MUX BITS
-    // Element e is closed when e = 32 * G[t][k] + k. Elements are sent from 127 down to 0.
+    // Element e is closed when e = 32 * G[t][k] + k. Elements are sent from 127 down to 0. The
+    // group words rotate by one field with every step of element, so that the field of
+    // k = element % 32 is always on top and no wide multiplexer lies behind element.
     logic [1:0] field;
     logic       bit_next;
 
     always_ff @(posedge clk_tx) begin
-        field    <= group[2 * element[4:0] +: 2];
+        if (copy)         fields <= held_group;
+        else if (advance) fields <= {fields[61:0], fields[63:62]};
+
+        field    <= fields[63:62];
         bit_next <= field == element[6:5];
     end
 
@@ -305,27 +336,13 @@ module transmit_sequencer #(
         end
     end
 
-    // CHANNELS
-    // The output gate is a register of its own because it reaches all 64 pulser registers.
-    // It adds one clk_tx cycle to the time from the permit falling to every pulser off.
-    logic gate;
-    logic firing_late;                     // firing, one cycle late like the compare halves
-
-    always_ff @(posedge clk_tx or posedge rst_tx) begin
-        if (rst_tx) firing_late <= 1'b0;
-        else        firing_late <= firing;
-    end
-
-    always_ff @(posedge clk_tx or posedge rst_tx) begin
-        if (rst_tx) gate <= 1'b0;
-        else        gate <= enable && (state == SETTLE || firing);
-    end
-
     // EDGE COPIES
     // Channels 0 to 15 drive the pulsers on one edge of the die and 16 to 31 those on another.
-    // Each edge reads the shared sequence registers through its own copies, one cycle late, so
-    // no sequence register reaches both edges and the sequence logic stays compact.
-    for (genvar e = 0; e < 2; e++) begin : side
+    // Each edge reads the sequence through one copy of its own placed on the way, and each group
+    // of channels through a second copy beside its pulsers, so no register reaches both edges or
+    // a whole edge in one cycle. The pulser gate is formed in the edge copy from the permit and
+    // the state, so the permit reaches the pulsers through the two copies and no other register.
+    for (genvar e = 0; e < 2; e++) begin : relay
         (* keep *) logic [11:0] step_copy;
         (* keep *) logic        firing_copy, gate_copy, length_copy, window_copy, load;
         (* keep *) logic [5:0]  last_copy;
@@ -333,9 +350,6 @@ module transmit_sequencer #(
         (* keep *) logic       write;
         (* keep *) logic [5:0] address;
         (* keep *) logic [1:0] value;
-        logic        rst_side;
-
-        assign rst_side = rst_tx_edge[e];
 
         (* keep *)
         always_ff @(posedge clk_core or posedge rst_core) begin
@@ -350,24 +364,24 @@ module transmit_sequencer #(
         end
 
         (* keep *)
-        always_ff @(posedge clk_tx or posedge rst_side) begin
-            if (rst_side) begin
-                step_copy   <= '0;
+        always_ff @(posedge clk_tx or posedge rst_tx) begin
+            if (rst_tx) begin
                 firing_copy <= 1'b0;
                 gate_copy   <= 1'b0;
-                length_copy <= 1'b0;
-                window_copy <= 1'b0;
-                last_copy   <= '0;
                 load        <= 1'b0;
             end else begin
-                step_copy   <= step;
-                firing_copy <= firing_late;
-                gate_copy   <= gate;
-                length_copy <= length_nonzero;
-                window_copy <= window_long;
-                last_copy   <= last_index;
-                load        <= accept;
+                firing_copy <= firing;
+                gate_copy   <= enable && gating;
+                load        <= copy;
             end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk_tx) begin
+            step_copy   <= step;
+            length_copy <= length_nonzero;
+            window_copy <= window_long;
+            last_copy   <= last_index;
         end
 
         always_ff @(posedge clk_tx) begin
@@ -377,65 +391,128 @@ module transmit_sequencer #(
         end
     end
 
+    for (genvar e = 0; e < 2; e++) begin : side
+        for (genvar g = 0; g < EDGE_GROUPS; g++) begin : group
+            (* keep *) logic [11:0] step_copy;
+            (* keep *) logic        firing_copy, gate_copy, length_copy, window_copy, load;
+            (* keep *) logic [5:0]  last_copy;
+            logic [10:0] delay [GROUP_CHANNELS];
+            (* keep *) logic       write;
+            (* keep *) logic [5:0] address;
+            (* keep *) logic [1:0] value;
+            logic        rst_group;
+
+            assign rst_group = rst_tx_edge[e * EDGE_GROUPS + g];
+
+            (* keep *)
+            always_ff @(posedge clk_core or posedge rst_core) begin
+                if (rst_core) write <= 1'b0;
+                else          write <= relay[e].write;
+            end
+
+            (* keep *)
+            always_ff @(posedge clk_core) begin
+                address <= relay[e].address;
+                value   <= relay[e].value;
+            end
+
+            (* keep *)
+            always_ff @(posedge clk_tx or posedge rst_group) begin
+                if (rst_group) begin
+                    step_copy   <= '0;
+                    firing_copy <= 1'b0;
+                    gate_copy   <= 1'b0;
+                    length_copy <= 1'b0;
+                    window_copy <= 1'b0;
+                    last_copy   <= '0;
+                    load        <= 1'b0;
+                end else begin
+                    step_copy   <= relay[e].step_copy;
+                    firing_copy <= relay[e].firing_copy;
+                    gate_copy   <= relay[e].gate_copy;
+                    length_copy <= relay[e].length_copy;
+                    window_copy <= relay[e].window_copy;
+                    last_copy   <= relay[e].last_copy;
+                    load        <= relay[e].load;
+                end
+            end
+
+            always_ff @(posedge clk_tx) begin
+                if (load) begin
+                    for (int c = 0; c < GROUP_CHANNELS; c++) delay[c] <= relay[e].delay[GROUP_CHANNELS * g + c];
+                end
+            end
+        end
+    end
+
+    // CHANNELS
     for (genvar c = 0; c < 32; c++) begin : channel
         localparam int EDGE = c / 16;
+        localparam int GROUP = (c % 16) / GROUP_CHANNELS;
+        localparam int MEMBER = c % GROUP_CHANNELS;
 
         logic [1:0] pattern [64];
         (* keep *) logic       match;
         (* keep *) logic       equal_low, equal_high;
         (* keep *) logic       active;
         (* keep *) logic [5:0] index;
-        (* keep *) logic [5:0] end_index;  // local copy of last_index, kept off the global net
+        (* keep *) logic [5:0] remaining;  // window steps after index
+        (* keep *) logic       more;       // remaining is not zero
         logic       window;
         (* keep *) logic [1:0] drive;
         (* keep *) logic       drive_window;
         logic [1:0] pulse;
         logic       rst_channel;
 
-        assign rst_channel = rst_tx_edge[EDGE];
+        assign rst_channel = rst_tx_edge[EDGE * EDGE_GROUPS + GROUP];
 
         // Written on clk_core and read on clk_tx, only while the transmit side is stopped.
         always_ff @(posedge clk_core) begin
-            if (side[EDGE].write) pattern[side[EDGE].address] <= side[EDGE].value;
+            if (side[EDGE].group[GROUP].write) pattern[side[EDGE].group[GROUP].address] <= side[EDGE].group[GROUP].value;
         end
 
-        assign window = (match & side[EDGE].length_copy) | active;
+        assign window = (match & side[EDGE].group[GROUP].length_copy) | active;
 
         (* keep *)
         always_ff @(posedge clk_tx or posedge rst_channel) begin
             if (rst_channel) begin
-                match              <= 1'b0;
-                equal_low          <= 1'b0;
-                equal_high         <= 1'b0;
-                active             <= 1'b0;
-                index              <= '0;
-                end_index          <= '0;
-                drive              <= 2'b00;
-                drive_window       <= 1'b0;
-                pulse              <= 2'b00;
+                match        <= 1'b0;
+                equal_low    <= 1'b0;
+                equal_high   <= 1'b0;
+                active       <= 1'b0;
+                index        <= '0;
+                remaining    <= '0;
+                more         <= 1'b0;
+                drive        <= 2'b00;
+                drive_window <= 1'b0;
+                pulse        <= 2'b00;
             end else begin
                 // The step compare is split over two cycles to keep the step counter's fanout
                 // off a long path. Every channel gets the same extra cycle.
-                equal_low  <= side[EDGE].step_copy[5:0] == side[EDGE].delay[c % 16][5:0];
-                equal_high <= side[EDGE].step_copy[11:6] == {1'b0, side[EDGE].delay[c % 16][10:6]};
-                match      <= side[EDGE].firing_copy && equal_low && equal_high;
+                equal_low  <= side[EDGE].group[GROUP].step_copy[5:0] == side[EDGE].group[GROUP].delay[MEMBER][5:0];
+                equal_high <= side[EDGE].group[GROUP].step_copy[11:6] == {1'b0, side[EDGE].group[GROUP].delay[MEMBER][10:6]};
+                match      <= side[EDGE].group[GROUP].firing_copy && equal_low && equal_high;
 
-                if (match) end_index <= side[EDGE].last_copy;
-
-                if (match && side[EDGE].window_copy) begin
-                    active <= 1'b1;
-                    index  <= 6'd1;
-                end else if (active && index != end_index) begin
-                    index <= index + 1'b1;
+                // The window counts down to its end, and whether it goes on is decided a cycle
+                // ahead, so no compare lies between index and its next value.
+                if (match && side[EDGE].group[GROUP].window_copy) begin
+                    active    <= 1'b1;
+                    index     <= 6'd1;
+                    remaining <= side[EDGE].group[GROUP].last_copy - 1'b1;
+                    more      <= side[EDGE].group[GROUP].last_copy != 6'd1;
+                end else if (active && more) begin
+                    index     <= index + 1'b1;
+                    remaining <= remaining - 1'b1;
+                    more      <= remaining != 6'd1;
                 end else begin
                     active <= 1'b0;
                     index  <= '0;
                 end
 
                 // The pattern read is registered once. The gate still acts on the last stage.
-                drive              <= pattern[index];
-                drive_window       <= window;
-                pulse              <= (drive_window && side[EDGE].gate_copy) ? drive : 2'b00;
+                drive        <= pattern[index];
+                drive_window <= window;
+                pulse        <= (drive_window && side[EDGE].group[GROUP].gate_copy) ? drive : 2'b00;
             end
         end
 

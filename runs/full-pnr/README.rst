@@ -645,6 +645,50 @@ Figures in ns. Each is a synchronizer stage or a reset release placed far
 from its source or its loads. Regions beside them are the next step and are
 not yet tried.
 
+Every endpoint of run p23
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr prints one critical path per clock, so each run named one path to
+fix. ``flow/route_dump.py`` reads the routed delay of every connection of a
+routed netlist through nextpnr's Python interface, and ``flow/sta.py`` times
+every path inside one clock with the speed-8 cell delays of the device
+database. On seed 3 it finds nextpnr's worst ``clk_core`` path hop for hop
+(10.61 ns), and its worst slack per clock is within 0.06 ns of nextpnr's
+figure on the other seeds, being slightly pessimistic. Clock skew and
+cross-clock paths are not timed by it.
+
+Failing endpoints and worst slack (ns) of the four routed seeds of p23:
+
+=================  ============  ============  ============  ============
+Clock              Seed 1        Seed 2        Seed 3        Seed 4
+=================  ============  ============  ============  ============
+``clk_core``       630, -3.96    727, -3.65    1,057, -2.46  561, -2.51
+``clk_tx``         126, -1.23    640, -7.33    183, -2.22    50, -1.86
+``clk_word[0]``    0, 0.83       0, 0.90       14, -0.67     0, 1.13
+``clk_word[1]``    31, -1.26     119, -3.72    86, -2.14     229, -2.60
+``clk_word[2]``    66, -1.40     0, 0.58       63, -1.37     0, 0.82
+``clk_word[3]``    0, 1.74       0, 0.70       0, 2.10       0, 1.34
+=================  ============  ============  ============  ============
+
+The failing endpoints fall into about twenty groups, most of them on every
+seed. By units at both ends (worst slack over the seeds):
+
+- detection into the ring's line input, 9 to 12 LUT levels of a combinational
+  handshake through both units (-3.80);
+- the delay bus copies, 0 levels and 8.6 to 11.9 ns of routing from the delay
+  unit (-3.96), and the copies into the channel units, 3 to 4 levels (-0.70);
+- the front end's combine stage into itself and the converters, its clear and
+  read strobe (-3.65);
+- the channel units inside, the weight adder behind the distributed RAM read,
+  up to 15 levels (-2.87);
+- the scheduler and the delay unit, 4 to 27 levels (-2.67);
+- the group reset leaves into their band split groups and channel units, 0
+  levels and 8 to 9.9 ns (-2.25 on seed 3, 749 endpoints);
+- on ``clk_tx`` the pulser edge leaves, 0 levels and 6.5 to 12.9 ns (-7.33),
+  and the permit into the sequencer (-2.22);
+- on ``clk_word[1]`` and ``[2]`` the lane alignment of the word logic, 5 to 6
+  levels (-3.72), and on seed 4 the word reset leaf, 10.25 ns.
+
 Clock estimates after placement (MHz), the committed flow on p22:
 
 =================  ======  ======  ======  ======  ======

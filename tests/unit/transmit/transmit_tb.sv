@@ -483,8 +483,10 @@ module transmit_tb;
         for (int t = 0; t < 5; t++) fire(t);
         fire(9);
 
+        // A one-cycle settle, with transmit 0, which fires at step 0, right after a complete transmit
         settings(2, 0);
         fire(5);
+        fire(0);
         fire(6);
 
         settings(3, 7);
