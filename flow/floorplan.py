@@ -34,9 +34,10 @@ HALF = re.compile(r"^bands\.g_half\[(\d)\]\.")
 HALF_HOME = [3, 8]
 PULSER = re.compile(r"^transmit\.side\[(\d)\]\.")
 # The optional parts "leaf" and "bus". The reset leaf of each band split group goes to the middle rows
-# of its triple, so that no flip-flop of the group or of its channel units is more than half a column
-# away from it. With them strict legalisation did not finish (run p21 of runs/full-pnr), most likely
-# because the bus boxes lie in triple columns, whose tiles hold the flip-flops of the group leaves.
+# of its triple, so that no flip-flop of the group or of its lanes is more than half a column away
+# from it (the triple's channel units have leaves of their own). With these parts strict legalisation
+# did not finish (run p21 of runs/full-pnr), most likely because the bus boxes lie in triple columns,
+# whose tiles hold the flip-flops of the group leaves.
 LEAF = re.compile(r"^band_group\[(\d+)\]\.group_leaf\.")
 # Copy k of the delay bus and the buffer write port serves tier k / 2 of the left (k even) or the
 # right half, and sits between the centre and the middle of its channel units.
@@ -55,9 +56,9 @@ WORD_LOGIC = re.compile(r"^adc\.converter\[(\d)\]\.word\.")
 # that share a reset net may share a tile, and without regions the placer packed the first stages of
 # the processing tree into one tile in a corner, far from their loads (run p10 of runs/full-pnr).
 # With these regions strict legalisation did not finish on three of four seeds (run p11), so the
-# part is off. A band split group's stage and leaf stay in the group's triple, whose lanes and
-# channel units the leaf releases; the clk_tx
-# leaf of each pulser edge stays beside its pulsers; the processing synchronizer, the unit stages and
+# part is off. A band split group's stage, its leaf and the leaves of its channel units stay in the
+# group's triple, whose lanes and units they release; the clk_tx stage of each pulser edge and its
+# channel group leaves stay beside its pulsers; the processing synchronizer, the unit stages and
 # the leaves of units without a region stay in the centre, so no hop of the tree is longer than half
 # the die. Synthesis names the last register of a chain after the net it drives, so those names are
 # listed as well, and each pattern must find a cell.

@@ -15,6 +15,8 @@ export CLOCK_ARRIVAL="$BUILD/${TOP}_clock_arrival.json"
 export PLACEMENT_DUMP="$BUILD/${TOP}_placed.json"
 export CROSSING_DUMP="$BUILD/${TOP}_crossings.json"
 export LONG_NETS="$BUILD/${TOP}_long_nets.json"
+export PLACED_DELAYS="$BUILD/${TOP}_placed_delays.json"
+export ROUTE_DUMP="$BUILD/${TOP}_routed_delays.json"
 
 nextpnr-ecp5 -q ${HEATMAP:+--router2-heatmap "$HEATMAP"} ${SDF:+--sdf "$BUILD/$TOP.sdf"} --85k --package CABGA381 --speed 8 \
     --json "$JSON" \
@@ -30,8 +32,10 @@ nextpnr-ecp5 -q ${HEATMAP:+--router2-heatmap "$HEATMAP"} ${SDF:+--sdf "$BUILD/$T
     --detailed-timing-report \
     --pre-route flow/placement_dump.py \
     --pre-route flow/long_nets.py \
+    --pre-route flow/placed_delays.py \
     --post-route flow/clock_arrival.py \
     --post-route flow/crossing_dump.py \
+    --post-route flow/route_dump.py \
     --log "$BUILD/${TOP}_pnr.log"
 
 ecppack "$BUILD/$TOP.config" "$BUILD/$TOP.bit"

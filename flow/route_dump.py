@@ -3,7 +3,9 @@
 # Run on a routed netlist (the flow's *_routed.json), which nextpnr loads with its placement and routing:
 #   ROUTE_DUMP=out.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json routed.json \
 #       --lpf constraints/veritate.lpf --run flow/route_dump.py
-# Writes $ROUTE_DUMP (JSON): "nets" as [name, driver cell, driver port, [[user cell, user port, delay ps], ...]]
+# or after routing in the flow. Before routing (flow/placed_delays.py) nextpnr gives its estimate
+# for every connection, so the same analysis reads a placement.
+# Writes $ROUTE_DUMP, or the file that flow/placed_delays.py names (JSON): "nets" as [name, driver cell, driver port, [[user cell, user port, delay ps], ...]]
 # and "cells" as {name: [type, [x, y, z] or null, {port: [net or null, direction]}, {parameter: value}]}. flow/sta.py reads it.
 import json
 import os
@@ -35,5 +37,7 @@ for name, cell in ctx.cells:
         ports[str(port_name)] = [str(port.net.name) if port.net is not None else None, int(port.type)]
     cells[str(name)] = [str(cell.type), [location.x, location.y, location.z] if location else None, ports, params]
 
-with open(os.environ["ROUTE_DUMP"], "w") as out:
+# nextpnr runs every script in one namespace, so the name given for the placement is taken once.
+target = globals().pop("DUMP_TARGET", None) or os.environ["ROUTE_DUMP"]
+with open(target, "w") as out:
     json.dump({"nets": nets, "cells": cells}, out)
