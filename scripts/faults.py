@@ -149,9 +149,15 @@ def run(options):
     if len(live) < 3 or not any(row["file"].startswith("constraints/") for row in live):
         print("faults: the table needs three live rows, one of them in the constraints")
         return 1
+    # A row marked missed is a fault its check is known not to catch. It is still planted and
+    # run, and reported, but only a live row that is missed fails the run.
     failures = 0
-    for row in live:
+    for row in rows:
         if options.only and row["id"] not in options.only:
+            continue
+        if row["status"] not in ("live", "missed"):
+            print(f"faults: row {row['id']}: unknown status {row['status']}")
+            failures += 1
             continue
         destination = ROOT / "build" / "faults" / row["id"]
         if not plant(row, destination):
@@ -161,9 +167,12 @@ def run(options):
         result = subprocess.run(row["check"], shell=True, cwd=destination, capture_output=True, text=True,
                                 timeout=options.timeout)
         caught = result.returncode != 0
-        print(f"faults: row {row['id']} {row['operator']} in {row['file']}:{row['line']}: "
-              f"{'caught' if caught else 'MISSED'} by {row['check']}")
-        failures += 0 if caught else 1
+        if row["status"] == "missed":
+            verdict = "caught, mark the row live" if caught else "MISSED, a listed miss"
+        else:
+            verdict = "caught" if caught else "MISSED"
+            failures += 0 if caught else 1
+        print(f"faults: row {row['id']} {row['operator']} in {row['file']}:{row['line']}: {verdict} by {row['check']}")
     return 1 if failures else 0
 
 
