@@ -189,7 +189,7 @@ seen the release.
      - ``transmit.channel[*].pattern``
    * - ``clk_core``
      - ``clk_tx``
-     - fire permit
+     - fire permit, from its copy ``permit_transmit``
      - level
      - ``permit_tx_cross.chain[0]`` and ``transmit.permit_cross.chain[0]``
    * - ``clk_tx``
@@ -617,6 +617,9 @@ core processing               3       band split: the unit, each of the 11 group
                                       ``edge_stage`` and then one ``group_leaf`` for each group of four
                                       channels, its copies, channels and eight pulser I/O registers
                                       (``rst_tx_edge``)
+``clk_usb``                   1       the bridge through ``usb_leaf``, the USB side of its register
+                                      crossing through ``usb_registers_leaf``, both setting
+                                      asynchronously
 ``clk_word[c]``               1       the converter's word logic, its control crossing and its FIFO
                                       write side, through ``rst_word_leaf`` of the front end, and the
                                       gearboxes of lanes 0 to 3 and 4 to 7 through one copy each

@@ -67,7 +67,26 @@ Region               Cells                                       Area
 ``table0`` to 15     phasor table shared by channels ``c`` and   the two channel unit regions
                      ``c + 3`` (the last by 30 and 31)           together
 ``centre``           pixel scheduler and delay unit              X = 66 to 85, Y = 20 to 77
+``crossing0`` to 12  crossing sources and first stages, one      boxes of 7 to 10 tiles a side
+                     region each, listed below
 ===================  ==========================================  =================================
+
+The crossing regions hold each level synchronizer's first stage beside its
+source and each reset synchronizer near the sources of its reset, which the
+crossing bounds of the timing note require:
+
+- the lock synchronizers of the system, memory and converter D PLLs in a box
+  at their PLL's corner (X = 2 to 8, Y = 2 to 8; X = 2 to 9, Y = 86 to 93;
+  X = 116 to 124, Y = 2 to 9);
+- the watchdog's trip, the power-on flag and the reset synchronizers of
+  ``rst_core``, the core processing, ``clk_tx`` and the four word clocks,
+  which every system reset passes, in one box below the centre (X = 66 to 75,
+  Y = 78 to 86) beside the register file and its reset bits;
+- the permit's copy for the transmit side beside the transmit sequencer
+  (X = 70 to 80, Y = 8 to 16), which draws both permit synchronizers to it.
+
+Each is a region of its own, so the rule of one control set per region below
+holds, and strict legalisation finished on every seed of run p24 with them.
 
 The band split group of a triple feeds the buffers of the same three channels,
 so its outputs and its lanes' multipliers stay in the channel units' columns.

@@ -10,6 +10,7 @@ module interlock #(
     input  logic        bridge_progress,   // toggle from clk_usb, one change per accepted byte
     input  logic [31:0] stall_limit,       // clk_core cycles
     output logic        permit,
+    output logic        permit_transmit,   // the same, for the transmit side's synchronizers
     output logic        stall,
     output logic        stall_event        // pulse when a stall begins
 );
@@ -46,8 +47,22 @@ module interlock #(
     end
 
     // PERMIT
+    // A second register with the same input feeds the transmit side, so that the floorplan can hold
+    // it beside both synchronizers while permit serves the register file and the line control. Both
+    // are kept, or synthesis merges them.
+    logic permit_next;
+
+    assign permit_next = imaging_enable && receive_ok && converter_fault == '0 && !stall;
+
+    (* keep *)
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) permit <= 1'b0;
-        else          permit <= imaging_enable && receive_ok && converter_fault == '0 && !stall;
+        else          permit <= permit_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) permit_transmit <= 1'b0;
+        else          permit_transmit <= permit_next;
     end
 endmodule

@@ -159,6 +159,13 @@ module veritate_top (
         end
     end
 
+    // USB: one leaf for the bridge and one for the USB side of its register crossing, whose core
+    // side sits beside the register file, far from the USB pins.
+    logic rst_usb_bridge, rst_usb_registers;
+
+    reset_stage usb_leaf (.clk(clk_usb), .rst_in(rst_usb), .rst_out(rst_usb_bridge));
+    reset_stage usb_registers_leaf (.clk(clk_usb), .rst_in(rst_usb), .rst_out(rst_usb_registers));
+
     // CONVERTER FRONT END
     logic              sample_valid;
     logic [32*12-1:0]  samples;
@@ -209,7 +216,7 @@ module veritate_top (
     logic [3:0]  table_id;
     logic [11:0] table_address;
     logic [31:0] table_data;
-    logic        permit, stall, stall_event;
+    logic        permit, permit_transmit, stall, stall_event;
     logic        transmit_ready, transmit_stopped, running;
     logic [15:0] frame_number;
     logic        frame_start, frame_end, frame_incomplete;
@@ -286,7 +293,7 @@ module veritate_top (
     interlock fire_interlock (
         .clk_core, .rst_core,
         .imaging_enable, .receive_ok, .converter_fault, .bridge_progress, .stall_limit,
-        .permit, .stall, .stall_event
+        .permit, .permit_transmit, .stall, .stall_event
     );
 
     // LINE CONTROL
@@ -385,7 +392,7 @@ module veritate_top (
     logic [7:0] usb_data_release;
 
     usb_bridge bridge (
-        .clk_usb, .rst_usb,
+        .clk_usb, .rst_usb(rst_usb_bridge), .rst_registers(rst_usb_registers),
         .usb_data_in, .usb_data_out, .usb_data_oe, .usb_data_release,
         .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
         .bridge_progress,
@@ -410,14 +417,23 @@ module veritate_top (
         .clk_core, .rst_core(rst_transmit),
         .command_valid, .command_transmit, .command_idle, .answer_valid, .answer_fired,
         .transmit_ready, .transmit_stopped,
-        .permit, .pulse_length, .mux_settle,
+        .permit(permit_transmit), .pulse_length, .mux_settle,
         .table_we(copy_table_we[2]), .table_id(copy_table_id[2]), .table_address(copy_table_address[2]),
         .table_data(copy_table_data[2]),
         .clk_tx, .rst_tx, .rst_tx_edge,
         .pulser_d, .hvmux_clk, .hvmux_data, .hvmux_latch, .hvmux_clear_n
     );
 
-    sync_bit permit_tx_cross (.clk(clk_tx), .rst(rst_tx_enable), .d(permit), .q(permit_tx));
+    // The driver enable's synchronizer sits with the permit copy beside the sequencer, so the enable
+    // takes one more register on its way to the pin.
+    logic permit_enable;
+
+    sync_bit permit_tx_cross (.clk(clk_tx), .rst(rst_tx_enable), .d(permit_transmit), .q(permit_tx));
+
+    always_ff @(posedge clk_tx or posedge rst_tx_enable) begin
+        if (rst_tx_enable) permit_enable <= 1'b0;
+        else               permit_enable <= permit_tx;
+    end
 
     // PULSER OUTPUT REGISTERS
     // Every pulser bit and the driver enable sit in their I/O cells, cleared asynchronously by leaves
@@ -428,7 +444,7 @@ module veritate_top (
                                   .Q(pulser[i]));
     end
 
-    OFS1P3DX enable_register (.D(permit_tx), .SP(1'b1), .SCLK(clk_tx), .CD(rst_tx_enable), .Q(pulser_enable));
+    OFS1P3DX enable_register (.D(permit_enable), .SP(1'b1), .SCLK(clk_tx), .CD(rst_tx_enable), .Q(pulser_enable));
 
     // The configuration flash stays deselected after configuration.
     assign flash_cs_n = 1'b1;

@@ -7,6 +7,7 @@ module usb_bridge #(
     // BRIDGE
     input  logic        clk_usb,
     input  logic        rst_usb,           // asynchronous, never from converter or stall faults
+    input  logic        rst_registers,     // rst_usb's leaf for the register crossing
     input  logic [7:0]  usb_data_in,
     output logic [7:0]  usb_data_out,
     output logic        usb_data_oe,
@@ -78,7 +79,7 @@ module usb_bridge #(
     );
 
     register_link registers (
-        .clk_usb, .rst_usb,
+        .clk_usb, .rst_usb(rst_registers),
         .request_valid, .request_write, .request_address, .request_data, .request_idle,
         .response_valid, .response_status, .response_data,
         .clk_core, .rst_core,

@@ -108,8 +108,9 @@ module bridge_tb;
     /* verilator lint_on UNUSEDSIGNAL */
 
     usb_bridge #(.IDLE_PERIOD(IDLE_PERIOD)) dut (
-        .clk_usb(clk_usb), .rst_usb(rst_usb), .usb_data_in(usb_data_in), .usb_data_out(usb_data_out),
-        .usb_data_oe(usb_data_oe), .usb_data_release(usb_data_release), .usb_rxf_n(usb_rxf_n),
+        .clk_usb(clk_usb), .rst_usb(rst_usb), .rst_registers(rst_usb), .usb_data_in(usb_data_in),
+        .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe), .usb_data_release(usb_data_release),
+        .usb_rxf_n(usb_rxf_n),
         .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
         .usb_siwu_n(usb_siwu_n), .bridge_progress(bridge_progress),
         .clk_stream(clk_core), .rst_stream(rst_stream), .clk_core(clk_core), .rst_core(rst_core),

@@ -99,7 +99,7 @@ module control_tb;
     logic [31:0] table_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    logic        permit, stall, stall_event;
+    logic        permit, permit_transmit, stall, stall_event;
     logic        receive_ok = 1'b1;
     logic [3:0]  converter_fault = 4'h0;
     logic        bridge_progress = 1'b0;
@@ -146,7 +146,8 @@ module control_tb;
     interlock safety (
         .clk_core(clk_core), .rst_core(rst_power), .imaging_enable(imaging_enable),
         .receive_ok(receive_ok), .converter_fault(converter_fault), .bridge_progress(bridge_progress),
-        .stall_limit(stall_limit), .permit(permit), .stall(stall), .stall_event(stall_event)
+        .stall_limit(stall_limit), .permit(permit), .permit_transmit(permit_transmit), .stall(stall),
+        .stall_event(stall_event)
     );
 
     line_control lines (
@@ -299,6 +300,9 @@ module control_tb;
     function automatic bit fault_now();
         return !permit || !receive_ok || converter_fault != 4'h0 || !transmit_ready;
     endfunction
+
+    // The transmit side's copy of the permit
+    always @(negedge clk_core) rule("permit_transmit equal to permit", permit_transmit == permit);
 
     always @(negedge clk_core) begin
         bit command_now;
