@@ -604,15 +604,20 @@ core processing               3       band split: the unit, each of the 11 group
                                       beamformer: the unit, each of the six copies of the delay bus,
                                       then the copy, and the scheduler, delay unit and adder trees
                                       through two more stages of the unit; front end: the core side of
-                                      each converter's crossings through ``converter_stage`` (two
-                                      stages) and then ``converter_leaf[c]``, the rest through three
-                                      stages; line control, detection, the ring's line input, the
-                                      transmit sequencer's core side and the top level's
-                                      ``rst_core_processing``: three stages each
+                                      each converter's crossings and its watch in the combine stage
+                                      through ``converter_stage`` (two stages) and then
+                                      ``converter_leaf[c]``, the serial port through ``serial_leaf``
+                                      (three stages) beside its pins, the rest through three stages
+                                      (``adc_leaf``); line control, detection, the ring's line input and
+                                      the top level's ``rst_core_processing``: three stages each;
+                                      transmit sequencer: ``transmit_stage``, then ``transmit_leaf``
+                                      (two stages) for its core side and one ``edge_leaf`` (two
+                                      stages) for the pattern write copies of each pulser edge
 ``clk_tx``                    2       the sequence registers and the edge relays through ``tx_leaf``
-                                      (two stages, ``rst_tx``); the driver enable and its permit
-                                      synchronizer through ``enable_leaf`` (two stages); each edge
-                                      (channels 0 to 15 and the pulser I/O registers 0 to 31 on the
+                                      (two stages, ``rst_tx``); the sequencer's permit synchronizer
+                                      through ``permit_leaf`` (two stages); the driver enable and its
+                                      permit synchronizer through ``enable_leaf`` (two stages); each
+                                      edge (channels 0 to 15 and the pulser I/O registers 0 to 31 on the
                                       top edge, 16 to 31 and 32 to 63 on the left edge) through its
                                       ``edge_stage`` and then one ``group_leaf`` for each group of four
                                       channels, its copies, channels and eight pulser I/O registers
@@ -621,9 +626,11 @@ core processing               3       band split: the unit, each of the 11 group
                                       crossing through ``usb_registers_leaf``, both setting
                                       asynchronously
 ``clk_word[c]``               1       the converter's word logic, its control crossing and its FIFO
-                                      write side, through ``rst_word_leaf`` of the front end, and the
+                                      write side, through ``rst_word_leaf`` of the front end, the
                                       gearboxes of lanes 0 to 3 and 4 to 7 through one copy each
-                                      (``lane_leaf[0]``, ``lane_leaf[1]``), all setting
+                                      (``lane_leaf[0]``, ``lane_leaf[1]``) and their word registers
+                                      through one more copy each (``capture_leaf[0]``,
+                                      ``capture_leaf[1]``), all setting
                                       asynchronously; the deserializers keep ``rst_word[c]`` itself,
                                       released in the order of the edge clock start
 ============================  ======  ==================================================================

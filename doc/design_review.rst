@@ -364,7 +364,7 @@ Status is that of the commit the README names.
        written 9.91 us after it arrives, and three records wait at a frame's
        first transmit.
      - minor
-     - The note carries the worst case, 780 of the line FIFO's 1,057 words.
+     - The note carries the worst case, 780 of the line FIFO's 1,058 words.
      - Review arithmetic only.
    * - 38
      - Stale statements after the cine landed: the interface note still had a

@@ -27,7 +27,7 @@ module ooc_frontend (
 
     // FRONT END
     adc_frontend adc (
-        .clk_core, .rst_core, .rst_converter({4{rst_core}}), .clk_word, .eclk(5'b0), .rst_word, .lane, .frame,
+        .clk_core, .rst_core, .rst_converter({4{rst_core}}), .rst_serial(rst_core), .clk_word, .eclk(5'b0), .rst_word, .lane, .frame,
         .sample_valid, .samples, .sample_index, .receive_ok, .converter_fault, .realign,
         .conv_sclk, .conv_sdio, .conv_csb
     );

@@ -137,7 +137,12 @@ def plant(row, destination):
     lines = path.read_text().split("\n")
     number = int(row["line"]) - 1
     if number >= len(lines) or lines[number] != row["original"]:
-        return False
+        # A line that moved is planted where its text now stands, if that text is found once.
+        found = [index for index, text in enumerate(lines) if text == row["original"]]
+        if len(found) != 1:
+            return False
+        number = found[0]
+        print(f"faults: row {row['id']}: line {row['line']} of {row['file']} moved to line {number + 1}")
     lines[number] = row["mutant"]
     path.write_text("\n".join(lines))
     return True

@@ -162,15 +162,22 @@ The delay unit forms the load bits in registers aligned with the bus. Beam
 ``b`` selects channel ``c`` when ``valid[b]`` is high and its ``channel``
 equals ``c``. The channel of each beam is decoded a stage earlier into a
 one-hot group (bits 4 and 3, with ``valid``) and a one-hot member (bits 2 to
-0), so each load bit is a gate of two registers. The trunk selects its entry
-from the load bits of its own units, and the load bits reach the unit in the
-same cycle as the entry. The begin bit is taken one cycle early, when beam 0
-carries channel 30, and passes the trunk and the copy, so it reaches the units
-in cycle 31, one cycle ahead of the entry of beam 0 for channel 31. The units
-used to decode ``valid`` and ``channel`` themselves, and synthesis shared these
-identical terms between units. In the first routed image (``runs/full-pnr``) a
-single ``begin_pixel`` LUT drove units on both sides of the die, with 12.7 ns
-of routing on seed 1, and a shared term of the load decodes did the same on
+0), so each load bit is a gate of two registers. The load bits reach the unit
+in the same cycle as the entry. The trunk selects its entry by a two-bit
+register of the loading beam, which is set a cycle ahead from ``valid`` and
+``channel`` of the bus. Beam ``b`` loads in the next cycle when it carries the
+channel just before one of the copy's own. Copy 0 also holds channel 0, which
+beam ``b + 1`` carries in the cycle after beam ``b`` carries channel 7. Beam 0
+is the select when no other beam loads, so its start is not needed. The route
+from the delay unit to the trunk therefore ends in a 4:1 select of registers,
+where it used to pass the OR of the copy's load bits and their encoding as
+well. The begin bit is taken one cycle early, when beam 0 carries channel 30,
+and passes the trunk and the copy, so it reaches the units in cycle 31, one
+cycle ahead of the entry of beam 0 for channel 31. The units used to decode
+``valid`` and ``channel`` themselves, and synthesis shared these identical
+terms between units. In the first routed image (``runs/full-pnr``) a single
+``begin_pixel`` LUT drove units on both sides of the die, with 12.7 ns of
+routing on seed 1, and a shared term of the load decodes did the same on
 seed 2. Behind a copy each unit has only its own flip-flops on these nets.
 
 Every unit sees the bus two cycles and its buffer writes one cycle later than
@@ -476,9 +483,9 @@ In that netlist each copy kept all of its flip-flops under its own name
 each of its units, so 258 to 268 per copy. The netlist held 32 begin and 128
 load flip-flops, each in the copy of its unit, and no LUT4 behind the copies
 was driven by the load or begin bits of more than one unit. By the RTL a copy
-with its trunk now holds 125 flip-flops for the two entries, the write port and
-the trunk's begin bit, and nine for each of its units (eight load bits and the
-begin bit), so 161 to 179 per copy and 1,038 for all six.
+with its trunk now holds 127 flip-flops for the two entries, the write port, the
+loading beam and the trunk's begin bit, and nine for each of its units (eight
+load bits and the begin bit), so 163 to 181 per copy and 1,050 for all six.
 
 Moving the load and begin decode from the units into the copies took the
 beamformer from 15,365 LUT4 and 29,557 FF to 15,280 LUT4 and 29,573 FF. Each

@@ -293,15 +293,16 @@ Line input
 The line input packs the record bytes in pairs in ``clk_core``. It reads the
 record length from bytes 6 and 7, so it knows where every record ends, and
 marks each word as the first, a middle or the last word of a record. The last
-word of an odd record carries one byte and is sent at once. A ``cdc_fifo`` of
-32 words of 18 bits carries the words into ``clk_hram``, where a holding
-register and a record buffer of 1,024 words (2,048 bytes, one block RAM)
-collect them. The buffer takes one word per ``clk_hram`` cycle, faster than
-the at most 60 M words a second that the packer can send, and the writer reads
-one word per cycle from it. The line FIFO therefore holds 1,057 words (2,114
-bytes), four records of 520 bytes.
-``rec_ready`` is a register. It is high while the crossing has two free words
-or is down, because one cycle pushes one word at most.
+word of an odd record carries one byte and is sent at once. Each word waits one
+cycle in a register, and a ``cdc_fifo`` of 32 words of 18 bits carries the
+words into ``clk_hram``, where a holding register and a record buffer of 1,024
+words (2,048 bytes, one block RAM) collect them. The buffer takes one word per
+``clk_hram`` cycle, faster than the at most 60 M words a second that the packer
+can send, and the writer reads one word per cycle from it. The line FIFO
+therefore holds 1,058 words (2,116 bytes), four records of 520 bytes.
+``rec_ready`` is a register. It is high while the crossing has three free words
+or is down, because one cycle pushes one word at most and one word can wait in
+the register.
 
 - A record enters the buffer word by word and counts only when its last word
   is in. Its type, flags, line index, frame number and length go into a queue
@@ -463,7 +464,7 @@ line write can follow a reader burst of up to 287 cycles. The writes then end
 574, 1,148, 1,722 and 2,296 cycles after the first record, and the fourth is
 done 9.91 us after it arrived. At a frame's first transmit the open header goes
 first, and three records (1,560 bytes) can wait at once. The line FIFO holds
-2,114 bytes, so at most 780 of its 1,057 words are used, and the next transmit
+2,116 bytes, so at most 780 of its 1,058 words are used, and the next transmit
 comes 220 us later.
 
 Resets

@@ -33,23 +33,25 @@ The RTL is in ``rtl/core``, ``rtl/transmit`` and ``rtl/usb``.
 Resets and connections
 ----------------------
 
-======================================  ================================================================
-Module port                             Connected to
-======================================  ================================================================
-``registers`` ``rst_core``              ``rst_core`` (power-on only)
-``interlock`` ``rst_core``              ``rst_core``
-``line_control`` ``rst_core``           a leaf of the processing reset tree
-``transmit_sequencer`` ``rst_core``     a leaf of the processing reset tree
-``transmit_sequencer`` ``rst_tx``       ``rst_tx``, a leaf of the ``clk_tx`` reset tree
-``transmit_sequencer`` ``rst_tx_edge``  a ``clk_tx`` reset leaf per group of four channels
-``usb_bridge`` ``rst_usb``              ``rst_usb``
-``usb_bridge`` ``rst_core``             ``rst_core``
-``usb_bridge`` ``clk_stream``           clock of the line record source (``clk_hram``, the ring)
-``usb_bridge`` ``rst_stream``           reset of the line record source (``rst_hram``)
-``registers`` ``processing_in_reset``   level of ``rst_core_processing``
-front end ``realign``                   OR of ``line_control.realign`` and ``registers.realign_request``
-``registers`` ``reset_*``               register-bit inputs of the reset control
-======================================  ================================================================
+========================================  ================================================================
+Module port                               Connected to
+========================================  ================================================================
+``registers`` ``rst_core``                ``rst_core`` (power-on only)
+``interlock`` ``rst_core``                ``rst_core``
+``line_control`` ``rst_core``             a leaf of the processing reset tree
+``transmit_sequencer`` ``rst_core``       a leaf of the processing reset tree
+``transmit_sequencer`` ``rst_core_edge``  a processing reset leaf per pulser edge
+``transmit_sequencer`` ``rst_tx``         ``rst_tx``, a leaf of the ``clk_tx`` reset tree
+``transmit_sequencer`` ``rst_tx_permit``  a ``clk_tx`` reset leaf for the permit synchronizer
+``transmit_sequencer`` ``rst_tx_edge``    a ``clk_tx`` reset leaf per group of four channels
+``usb_bridge`` ``rst_usb``                ``rst_usb``
+``usb_bridge`` ``rst_core``               ``rst_core``
+``usb_bridge`` ``clk_stream``             clock of the line record source (``clk_hram``, the ring)
+``usb_bridge`` ``rst_stream``             reset of the line record source (``rst_hram``)
+``registers`` ``processing_in_reset``     level of ``rst_core_processing``
+front end ``realign``                     OR of ``line_control.realign`` and ``registers.realign_request``
+``registers`` ``reset_*``                 register-bit inputs of the reset control
+========================================  ================================================================
 
 The core side of the transmit crossing belongs to the core processing, so a
 processing reset also resets the crossing and stops a transmit in progress.
@@ -129,7 +131,8 @@ and they do not change until the answer has come back.
 On ``clk_tx`` the request is seen on the second or third edge after the toggle
 flipped. In that cycle the transmit side decides once and answers at once:
 
-- fired, if it is idle and the synchronized permit is high,
+- fired, if it is idle and the synchronized permit, registered once more, is
+  high,
 - refused, if the permit is low or a transmit is still running.
 
 A refused command is dropped. It is never kept for a later permit. The answer
@@ -147,16 +150,19 @@ Permit falling near a command
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The permit and the request reach ``clk_tx`` through separate two-stage
-synchronizers, so either may arrive first. The decision is made in the single
-``clk_tx`` cycle in which the request is seen. If the permit has already
-fallen there, the answer is refused. If not, it is fired, and the transmit
-stops in the cycle in which the permit is seen low. The request is only
-followed by 3.2 us of mux loading before any pulse, so a transmit stopped this
-way drives no pulser, and its partial mux pattern is never latched. The line
-controller, which saw the permit fall first, marks the line invalid and cuts
-the frame whatever the answer. In simulation, with the permit register falling
-on the edge that flips the request toggle the answer was refused, and one to
-three ``clk_core`` cycles later it was fired and then stopped.
+synchronizers, so either may arrive first. The sequence reads the permit
+through one more register beside it, while the pulser gate takes the
+synchronizer output as well. The decision is made in the single ``clk_tx``
+cycle in which the request is seen. If the registered permit has already
+fallen there, the answer is refused. If not, it is fired, and the sequence
+stops one cycle after the permit is seen low. The request is only followed by
+3.2 us of mux loading before any pulse, so a transmit stopped this way drives
+no pulser, and its partial mux pattern is never latched. The line controller,
+which saw the permit fall first, marks the line invalid and cuts the frame
+whatever the answer. In simulation, with the permit register falling one
+``clk_core`` cycle before the edge that flips the request toggle the answer
+was refused, and on that edge or up to six cycles later it was fired and then
+stopped.
 
 Sequence
 ~~~~~~~~
@@ -226,10 +232,12 @@ infer, a block RAM read leaves too little of a ``clk_tx`` cycle.
 Stopping
 ~~~~~~~~
 
-The transmit side stops at once when the synchronized permit or the crossing's
-ready register is low: the sequence returns to idle, ``hvmux_clk`` and
-``hvmux_latch`` go low, and the gate registers of the edge relays fall,
-followed one cycle later by their copies beside the channel groups. In
+The transmit side stops when the synchronized permit or the crossing's ready
+register is low. The gate registers of the edge relays fall at once, followed
+one cycle later by their copies beside the channel groups. The sequence returns
+to idle and ``hvmux_clk`` and ``hvmux_latch`` go low at the same time for a low
+ready register, and one cycle later for a low permit, which the sequence reads
+through its own register. In
 ``rst_tx`` every pulser register and ``hvmux_clear_n`` are cleared
 asynchronously.
 
@@ -389,8 +397,8 @@ Each module was synthesized alone (``synth_ecp5 -nowidelut``) and placed and
 routed out of context on the LFE5U-85F, speed grade 8, with ``clk_tx`` at
 213.33 MHz and the other clocks at 160 MHz. The transmit sequencer and the line
 control have since taken registers for timing closure (in the sequencer the
-second copy level, the rotating mux field and the registered window counts),
-and their rows below are from before them.
+second copy level, the rotating mux field, the registered window counts and
+the registered pattern banks), and their rows below are from before them.
 
 ======================  ==========  =====  ===  ==========================================================
 Module                  LUT cells   FFs    EBR  Fmax in MHz, seeds 1 to 4 (transmit) or 1 to 3 (others)

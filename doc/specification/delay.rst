@@ -190,8 +190,8 @@ Stage    Work
 26       ``n``, ``f`` and ``phi_f`` written to the position buffer,
          ``N`` into the index range of its beam
 27       index range of each beam, copied to the centre of the unit
-28       the four beam ranges compared at once
-29       index range of the pixel
+28       the four beam ranges compared at once, the pick registered
+29       index range of the pixel picked and stored with the slot
 =======  ================================================================
 
 Multiplier schedule
@@ -238,11 +238,16 @@ Position and phase
 is, and then ``P = 288``. ``n = P[16:8]``, ``f = P[7:0]`` and ``phi_f =
 D mod 256``. The harmonic phase is not stored, because the channel units
 derive it by wiring. Each beam keeps the running range of its read index
-beside its own position registers, with its own registered copies of the
-latencies and of the range strobes. The four ranges are then copied to the
-centre of the unit without logic and compared at once, each pair in parallel
-with a one-hot pick of the first largest and smallest value, and the range is
-stored with the slot when it completes, three cycles after the last position.
+with its own registered copies of ``N``, of the latencies and of the range
+strobes. The copy of ``N`` is separate from the position register that feeds
+the position buffer, because the two are placed apart. The four ranges are
+then copied to the centre of the unit without logic and compared at once, each
+pair in parallel. The one-hot pick of the first largest and smallest value is
+registered, and the picked range is stored with the slot when it completes,
+three cycles after the last position. The beam ranges do not change between
+the compare and the pick, because the next job writes its first position much
+later. The slot holds the largest ``N``, and ``need_index`` adds one as the
+slot is read.
 
 The phasor lookups are no longer in this unit. The channel units read
 ``COS256`` from block RAMs shared by pairs of units (*Beamformer*, section
@@ -353,8 +358,8 @@ Table writes while imaging
 --------------------------
 
 The unit takes a table write in every cycle outside reset and never stalls
-for it. The write reaches the block RAM on the second clock edge after
-``table_we``, and on the third for the window tables. Jobs in progress go on
+for it. The write reaches the block RAM on the third clock edge after
+``table_we``. Jobs in progress go on
 and may use old values, new values or a mix, and a read of the entry being
 written in the same cycle returns undefined data (no bypass is built). Up to
 four pixels computed before the write may be emitted after it. We propose that the register file refuses table writes while

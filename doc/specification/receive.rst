@@ -35,7 +35,8 @@ Port                   Dir   Width      Meaning
 =====================  ====  =========  ==============================================
 ``clk_core``           in    1          120 MHz
 ``rst_core``           in    1          asynchronous, active high, released synchronously
-``rst_converter``      in    4          core side of each converter's crossings
+``rst_converter``      in    4          core side of each converter's crossings and watch
+``rst_serial``         in    1          serial port
 ``clk_word[3:0]``      in    4          word clocks, 120 MHz, one per converter
 ``eclk[4:0]``          in    5          edge clocks, 240 MHz (A, B, C, D bank 2, D bank 3)
 ``rst_word[3:0]``      in    4          word domain resets, also the IDDRX2F resets
@@ -329,12 +330,14 @@ Reset               Behaviour
                     deserializers. The core sees the crossing not ready and faults
                     converter ``i``. The converter stays idle until the next
                     ``realign``.
-``rst_core``        resets the sequence, the serial port (``conv_csb`` high,
-                    ``conv_sclk`` low), the pairing and ``m``. While it is asserted
+``rst_core``        resets the sequence, the pairing and ``m``. While it is asserted
                     ``sample_valid``, ``receive_ok`` and ``converter_fault`` are low
-                    and ``realign`` is ignored. ``rst_converter[i]``, released in the
-                    same cycle, resets the core side of the two crossings of converter
-                    ``i``, jointly with their word side. After release all four
+                    and ``realign`` is ignored. ``rst_serial``, released in the same
+                    cycle, resets the serial port (``conv_csb`` high, ``conv_sclk``
+                    low). ``rst_converter[i]``, also released in that cycle, resets
+                    the reads, histogram, level watch and fault causes of converter
+                    ``i`` and the core side of its two crossings, jointly with their
+                    word side. After release all four
                     crossings report not ready for a few cycles, so all four fault
                     bits are set until the next pairing. The word domains keep their
                     alignment, and the next ``realign`` repeats it anyway.
@@ -342,11 +345,12 @@ Reset               Behaviour
 
 The register stage is a leaf of the word reset in the sense of the clock and
 reset plan, section *Reset trees*. It is placed beside the word logic of its
-converter, and two copies of it are placed beside the gearboxes of lanes 0 to 3
-and 4 to 7, so the release from the synchronizer in the top level reaches three
-registers, and every word-domain flip-flop of the converter, the word side of
-its FIFO and of its control crossing included, sits one stage below
-``rst_word[i]``. The deserializers keep ``rst_word[i]`` itself, because the top
+converter, two copies of it are placed beside the gearboxes of lanes 0 to 3
+and 4 to 7, and two more beside the word registers of those lanes, which the
+FIFO can pull far from their lanes. The release from the synchronizer in the
+top level thus reaches five registers, and every word-domain flip-flop of the
+converter, the word side of its FIFO and of its control crossing included,
+sits one stage below ``rst_word[i]``. The deserializers keep ``rst_word[i]`` itself, because the top
 level orders its release against the start of the edge clock.
 
 A crossing resets as a unit through ``crossing_reset``. The FIFO accepts no
@@ -444,4 +448,8 @@ candidates and the fine arrivals taken pairwise. Each converter's reads,
 histogram, level watch and fault causes now take registered copies of the
 pairing controls beside them, decoded a cycle ahead from the state and
 ``clear``, and the word domains move their lane positions on registered
-commands decided in the compare cycle.
+commands decided in the compare cycle. The selection steps are enabled from a
+register of their own that follows the SELECT state, the sequence compares its
+timer a cycle ahead, and each lane captures its word on an enable registered
+from the next phase and position, so the word register can sit beside the FIFO
+away from its lane.

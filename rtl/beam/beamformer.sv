@@ -84,8 +84,10 @@ module beamformer (
     );
 
     // DELAY GENERATORS
-    logic [3:0]  bus_valid;
-    logic [19:0] bus_channel;
+    // Kept, so that the bus registers keep bus names. Otherwise they take names from the loading
+    // beam decode, and the floorplan would count them with a copy.
+    (* keep *) logic [3:0]  bus_valid;
+    (* keep *) logic [19:0] bus_channel;
     logic [127:0] bus_load;          // beam b, channel c at 32 b + c
     logic        bus_begin;
     logic [35:0] bus_index;
@@ -138,6 +140,7 @@ module beamformer (
 
     logic [ENTRY-1:0] bus_entry [4];
     logic             begin_early;
+    logic [3:1]       beam_start;
 
     for (genvar beam = 0; beam < 4; beam++) begin : slot
         assign bus_entry[beam] = {bus_weight_h[16*beam +: 16], bus_weight_f[16*beam +: 16], bus_phase[8*beam +: 8],
@@ -147,6 +150,12 @@ module beamformer (
     // Beam 0 of channel 30 is on the bus a cycle before begin, so begin taken from it reaches the
     // units through both stages of the tree in the cycle the copies alone used to give it.
     assign begin_early = bus_valid[0] && bus_channel[4:0] == 5'd30;
+
+    // Beam b + 1 starts on the bus a cycle after beam b has shown channel 7. The start of beam 0
+    // is not needed, because beam 0 is the select when no other beam loads.
+    for (genvar beam = 1; beam < 4; beam++) begin : start
+        assign beam_start[beam] = bus_valid[beam - 1] && bus_channel[5 * (beam - 1) +: 5] == 5'd7;
+    end
 
     logic [ENTRY-1:0] copy_entry [COPIES];
     logic             copy_write [COPIES];
@@ -158,19 +167,34 @@ module beamformer (
         // TRUNK
         // The first stage of the tree sits between the delay unit and the copy. Within one copy at
         // most one beam loads in a cycle, so it selects that beam's fields before its register and
-        // the copy carries one entry.
+        // the copy carries one entry. The loading beam is encoded and registered a cycle ahead,
+        // from the channel that follows on the bus, so the long route from the delay unit ends in
+        // a plain 4:1 select.
         localparam logic [CHANNELS-1:0] MEMBERS = members(copy);
+        localparam logic [CHANNELS-1:0] FOLLOWING = MEMBERS >> 1;     // channel c + 1 is a member
 
-        logic [3:0]       loading;
+        logic [3:1]       loading;
         logic [1:0]       loading_beam;
         logic [ENTRY-1:0] trunk_entry;
         logic             trunk_begin;
 
-        for (genvar beam = 0; beam < 4; beam++) begin : any
-            assign loading[beam] = |(bus_load[32 * beam +: 32] & MEMBERS);
+        for (genvar beam = 1; beam < 4; beam++) begin : any
+            assign loading[beam] = (bus_valid[beam] && FOLLOWING[bus_channel[5 * beam +: 5]])
+                                   || (MEMBERS[0] && beam_start[beam]);
         end
 
-        assign loading_beam = {loading[3] | loading[2], loading[3] | loading[1]};
+        (* keep *)
+        always_ff @(posedge clk_core) loading_beam <= {loading[3] | loading[2], loading[3] | loading[1]};
+
+`ifndef SYNTHESIS
+        always_ff @(posedge clk_core) begin
+            for (int beam = 0; beam < 4; beam++) begin
+                if (|(bus_load[32 * beam +: 32] & MEMBERS))
+                    assert (loading_beam == 2'(beam))
+                        else $error("copy %0d selects beam %0d while beam %0d loads", copy, loading_beam, beam);
+            end
+        end
+`endif
 
         (* keep *)
         always_ff @(posedge clk_core or posedge rst_copy[copy]) begin

@@ -91,8 +91,10 @@ module channel_unit #(
 
     assign begin_pixel  = bus_begin;
     assign running_next = begin_pixel || (running && step != LAST_STEP);
+    // The sums are formed from step alone and begin_pixel only selects among them, because it
+    // arrives late from the distribution tree.
     assign step_next    = begin_pixel ? 6'd0 : running ? step + 6'd1 : step;
-    assign step_ahead   = step_next + 6'd1;
+    assign step_ahead   = begin_pixel ? 6'd1 : running ? step + 6'd2 : step + 6'd1;
     assign sub_next     = step_next[2:0];
     assign sub_ahead    = step_ahead[2:0];
 
@@ -124,7 +126,7 @@ module channel_unit #(
     // Kept, because only unit 0's valid has a load and every unit must hold the same flip-flops.
     (* keep *) logic output_valid;
 
-    assign table_octet = 3'((step_next + 6'd2) >> 3);
+    assign table_octet = begin_pixel ? 3'd0 : running ? 3'((step + 6'd3) >> 3) : 3'((step + 6'd2) >> 3);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin

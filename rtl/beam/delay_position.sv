@@ -41,8 +41,9 @@ module delay_position (
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [19:0] raw_delay;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [18:0]        raw_position, position;
-    logic [10:0]        read_index;       // N
+    logic [18:0]        raw_position;
+    (* keep *) logic [16:0] position;
+    (* keep *) logic [10:0] range_index;   // N, a copy beside the range registers
 
     always_ff @(posedge clk) begin
         if (transmit_item) begin
@@ -52,19 +53,25 @@ module delay_position (
         raw_delay    <= $signed({2'b00, distance}) + base;
         raw_position <= 19'($signed({2'b00, distance}) + base_lagged);
 
-        phase    <= raw_delay[19] ? 8'd0 : raw_delay[7:0];
-        position <= raw_delay[19] ? 19'(FILTER_LAG) : raw_position[18:0];
+        phase <= raw_delay[19] ? 8'd0 : raw_delay[7:0];
     end
 
-    assign read_index = position[18:8];
-    assign index      = position[16:8];
-    assign frac       = position[7:0];
+    // The range takes its own copy of N, because the position buffer and the range registers are
+    // placed apart and the comparison leaves no room for that route.
+    (* keep *)
+    always_ff @(posedge clk) position <= raw_delay[19] ? 17'(FILTER_LAG) : raw_position[16:0];
+
+    (* keep *)
+    always_ff @(posedge clk) range_index <= raw_delay[19] ? 11'(FILTER_LAG >> 8) : raw_position[18:8];
+
+    assign index = position[16:8];
+    assign frac  = position[7:0];
 
     // READ INDEX RANGE
     always_ff @(posedge clk) begin
         if (range_write) begin
-            if (range_first || read_index > highest) highest <= read_index;
-            if (range_first || read_index < lowest)  lowest  <= read_index;
+            if (range_first || range_index > highest) highest <= range_index;
+            if (range_first || range_index < lowest)  lowest  <= range_index;
         end
     end
 endmodule

@@ -47,27 +47,26 @@ module delay_unit (
     localparam int RANGE_STAGE = 29;
 
     // Every pair is compared in parallel, and the first of the largest (smallest) values is picked
-    // by a one-hot select, which keeps the four-way range to one comparator and two gates.
-    function automatic logic [10:0] pick(input logic [3:0][10:0] value, input logic [5:0] first);
-        logic [3:0] chosen;
+    // by a one-hot select, registered ahead of the values it selects.
+    // Bits 0 to 5 of first compare beams 01, 02, 03, 12, 13 and 23, each set when the lower beam wins.
+    function automatic logic [3:0] choose(input logic [5:0] first);
+        return {!first[2] && !first[4] && !first[5], !first[1] && !first[3] && first[5],
+                !first[0] && first[3] && first[4], first[0] && first[1] && first[2]};
+    endfunction
 
-        // Bits 0 to 5 compare beams 01, 02, 03, 12, 13 and 23, each set when the lower beam wins.
-        chosen[0] = first[0] && first[1] && first[2];
-        chosen[1] = !first[0] && first[3] && first[4];
-        chosen[2] = !first[1] && !first[3] && first[5];
-        chosen[3] = !first[2] && !first[4] && !first[5];
+    function automatic logic [3:0] largest(input logic [3:0][10:0] value);
+        return choose({value[2] >= value[3], value[1] >= value[3], value[1] >= value[2],
+                       value[0] >= value[3], value[0] >= value[2], value[0] >= value[1]});
+    endfunction
+
+    function automatic logic [3:0] smallest(input logic [3:0][10:0] value);
+        return choose({value[2] <= value[3], value[1] <= value[3], value[1] <= value[2],
+                       value[0] <= value[3], value[0] <= value[2], value[0] <= value[1]});
+    endfunction
+
+    function automatic logic [10:0] pick(input logic [3:0][10:0] value, input logic [3:0] chosen);
         return ({11{chosen[0]}} & value[0]) | ({11{chosen[1]}} & value[1])
              | ({11{chosen[2]}} & value[2]) | ({11{chosen[3]}} & value[3]);
-    endfunction
-
-    function automatic logic [10:0] largest(input logic [3:0][10:0] value);
-        return pick(value, {value[2] >= value[3], value[1] >= value[3], value[1] >= value[2],
-                            value[0] >= value[3], value[0] >= value[2], value[0] >= value[1]});
-    endfunction
-
-    function automatic logic [10:0] smallest(input logic [3:0][10:0] value);
-        return pick(value, {value[2] <= value[3], value[1] <= value[3], value[1] <= value[2],
-                            value[0] <= value[3], value[0] <= value[2], value[0] <= value[1]});
     endfunction
 
     // LINE
@@ -93,13 +92,14 @@ module delay_unit (
     logic [3:0]       slot_taken, slot_complete;
     logic [3:0][6:0]  slot_pixel;       // pixel bits 8:2, bits 1:0 are the slot
     logic [3:0][4:0]  slot_transmit;
-    logic [3:0][10:0] slot_need, slot_least;
+    logic [3:0][10:0] slot_highest, slot_least;
+    logic [3:0][10:0] range_highest, range_lowest;
+    logic [3:0]       chosen_highest, chosen_lowest;
     logic [9:0]       next_pixel;
     logic             jobs_left;
     logic             start, busy;
     logic             position_done;
     logic [1:0]       position_slot;
-    logic [10:0]      highest, lowest;
     logic             release_slot;
     logic [1:0]       release_slot_id;
     logic [1:0]       emit_slot;
@@ -141,8 +141,8 @@ module delay_unit (
         end
 
         if (position_done) begin
-            slot_need[position_slot]  <= highest + 11'd1;
-            slot_least[position_slot] <= lowest;
+            slot_highest[position_slot] <= pick(range_highest, chosen_highest);
+            slot_least[position_slot]   <= pick(range_lowest, chosen_lowest);
         end
     end
 
@@ -163,7 +163,7 @@ module delay_unit (
             least_index <= '0;
         end else begin
             emit_ready  <= !line_begin && slot_match[emit_slot];
-            need_index  <= slot_need[emit_slot];
+            need_index  <= slot_highest[emit_slot] + 11'd1;
             least_index <= slot_least[emit_slot];
         end
     end
@@ -513,18 +513,17 @@ module delay_unit (
 
     // READ INDEX RANGE
     // Each beam keeps its running range next to its positions, with strobes it registers itself
-    // from the early ones here. The beam ranges are then copied to the centre without logic, and
-    // the four are compared at once, so the slot is still complete three cycles after the last
-    // position.
-    logic [3:0][10:0] range_highest, range_lowest;
-
+    // from the early ones here. The beam ranges are then copied to the centre without logic, the
+    // four are compared at once, and the registered pick is applied as the slot completes, three
+    // cycles after the last position. The beam ranges hold still from the cycle after the last
+    // position until the next job writes its first one, so the pick still matches its values.
     assign position_done = token_valid[RANGE_STAGE] && token_last[RANGE_STAGE];
 
     always_ff @(posedge clk) begin
-        range_highest <= beam_highest;
-        range_lowest  <= beam_lowest;
-        highest       <= largest(range_highest);
-        lowest        <= smallest(range_lowest);
+        range_highest  <= beam_highest;
+        range_lowest   <= beam_lowest;
+        chosen_highest <= largest(range_highest);
+        chosen_lowest  <= smallest(range_lowest);
     end
 
 `ifndef SYNTHESIS

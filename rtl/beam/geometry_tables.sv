@@ -101,23 +101,54 @@ module geometry_tables (
         end
     end
 
+    // WRITE PORTS
+    // The decoded writes are registered once more, because the table block RAMs lie on different
+    // rows of the centre and the decode leaves no room for that route.
+    logic [1:0]  point_write, origin_write;
+    logic        scalar_write;
+    logic [8:0]  point_port_address;
+    logic [9:0]  scalar_port_address;
+    logic [6:0]  origin_port_address;
+    logic [35:0] point_port_data;
+    logic [17:0] port_data;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            point_write  <= '0;
+            origin_write <= '0;
+            scalar_write <= 1'b0;
+        end else begin
+            point_write  <= point_enable;
+            origin_write <= origin_enable;
+            scalar_write <= scalar_enable;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        point_port_address  <= point_write_address;
+        scalar_port_address <= scalar_write_address;
+        origin_port_address <= request_address[7:1];
+        point_port_data     <= point_write_data;
+        port_data           <= request_data[17:0];
+    end
+
     // MEMORIES
     logic [35:0] point_read, origin_read;
     logic [17:0] scalar_read;
 
     delay_ram #(.ADDRESS_WIDTH(9), .LANES(2), .LANE_WIDTH(18)) point_table (
-        .clk, .write_enable(point_enable), .write_address(point_write_address),
-        .write_data(point_write_data), .read_address(point_address), .read_data(point_read)
+        .clk, .write_enable(point_write), .write_address(point_port_address),
+        .write_data(point_port_data), .read_address(point_address), .read_data(point_read)
     );
 
     delay_ram #(.ADDRESS_WIDTH(10), .LANES(1), .LANE_WIDTH(18)) scalar_table (
-        .clk, .write_enable(scalar_enable), .write_address(scalar_write_address),
-        .write_data(request_data[17:0]), .read_address(scalar_address), .read_data(scalar_read)
+        .clk, .write_enable(scalar_write), .write_address(scalar_port_address),
+        .write_data(port_data), .read_address(scalar_address), .read_data(scalar_read)
     );
 
     delay_ram #(.ADDRESS_WIDTH(7), .LANES(2), .LANE_WIDTH(18)) origin_table (
-        .clk, .write_enable(origin_enable), .write_address(request_address[7:1]),
-        .write_data({request_data[17:0], request_data[17:0]}), .read_address(origin_address),
+        .clk, .write_enable(origin_write), .write_address(origin_port_address),
+        .write_data({port_data, port_data}), .read_address(origin_address),
         .read_data(origin_read)
     );
 

@@ -50,11 +50,12 @@ module cine_line_in (
 
     assign crossing_up  = fifo_ready | fifo_level[5];
 
-    // Ready is a register. With two free words now, one is still free in the next cycle, since
-    // a cycle pushes one word at most.
+    // Ready is a register, and a pushed word waits one cycle in push_held before it is written.
+    // Three free words now leave one free for the word taken in the next cycle, since a cycle
+    // pushes one word at most.
     logic ready_next;
 
-    assign ready_next = !crossing_up || fifo_level <= 6'd30;
+    assign ready_next = !crossing_up || fifo_level <= 6'd29;
 
     always_ff @(posedge clk_core or posedge rst_stream) begin
         if (rst_stream) rec_ready <= 1'b1;
@@ -146,14 +147,27 @@ module cine_line_in (
     end
 
     // CROSSING
+    // The word is registered ahead of the crossing, which keeps detection's output registers
+    // and the packer decode out of the write enable.
     logic [17:0] push_word, cross_word;
     logic        cross_valid, cross_take, cross_up;
     logic [5:0]  cross_level;
+    logic        push_held;
+    logic [17:0] push_word_held;
 
     assign push_word = {push_kind, position_odd ? half : rec_data, position_odd ? rec_data : 8'h00};
 
+    always_ff @(posedge clk_core or posedge rst_stream) begin
+        if (rst_stream) push_held <= 1'b0;
+        else            push_held <= push;
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (push) push_word_held <= push_word;
+    end
+
     cdc_fifo #(.WIDTH(18), .DEPTH_LOG2(5)) crossing (
-        .wr_clk(clk_core), .wr_rst(rst_stream), .wr_en(push), .wr_data(push_word),
+        .wr_clk(clk_core), .wr_rst(rst_stream), .wr_en(push_held), .wr_data(push_word_held),
         .wr_ready(fifo_ready), .wr_level(fifo_level),
         .rd_clk(clk_hram), .rd_rst(rst_hram), .rd_en(cross_take), .rd_data(cross_word),
         .rd_valid(cross_valid), .rd_level(cross_level), .rd_side_ready(cross_up)
@@ -168,21 +182,28 @@ module cine_line_in (
     logic [15:0] buffer_q;
 
     // RECORD QUEUE
+    // An entry waits one cycle in entry_held before it is written, which keeps the assembly
+    // decode out of the queue's write port. The head is registered on the way out, and it is
+    // shown as invalid in the cycle after a release, while head_held still has the old entry.
     localparam int ENTRY_WIDTH = 2 + 8 + 8 + 16 + 10;
 
-    logic [ENTRY_WIDTH-1:0] queue [8];
+    (* ram_style = "distributed" *) logic [ENTRY_WIDTH-1:0] queue [8];
     logic [3:0]             queue_write, queue_read;
-    logic                   queue_full;
-    logic                   queue_push;
-    logic [ENTRY_WIDTH-1:0] queue_entry;
+    logic                   queue_push, entry_valid, head_valid;
+    logic [ENTRY_WIDTH-1:0] queue_entry, entry_held, head_held;
 
-    assign queue_full   = queue_write == {~queue_read[3], queue_read[2:0]};
-    assign record_valid = queue_write != queue_read;
-    assign {record_kind, record_flags, record_index, record_frame, record_length} =
-        queue[queue_read[2:0]];
+    assign record_valid = head_valid;
+    assign {record_kind, record_flags, record_index, record_frame, record_length} = head_held;
 
     always_ff @(posedge clk_hram) begin
-        if (queue_push) queue[queue_write[2:0]] <= queue_entry;
+        if (queue_push)  entry_held <= queue_entry;
+        if (entry_valid) queue[queue_write[2:0]] <= entry_held;
+        head_held <= queue[queue_read[2:0]];
+    end
+
+    always_ff @(posedge clk_hram or posedge rst_hram) begin
+        if (rst_hram) head_valid <= 1'b0;
+        else          head_valid <= queue_write != queue_read && !record_release;
     end
 
     // ASSEMBLY
@@ -212,7 +233,7 @@ module cine_line_in (
             queue_room <= 1'b0;
         end else begin
             room       <= (fill - release_point) < 11'd1023;
-            queue_room <= 4'(queue_write - queue_read) < 4'd7;
+            queue_room <= 4'(queue_write - queue_read) + 4'(entry_valid) < 4'd7;
         end
     end
 
@@ -260,7 +281,7 @@ module cine_line_in (
     end
 
     always_comb begin
-        queue_push  = push_line || push_frame_end || (cut_pending && !queue_full);
+        queue_push  = push_line || push_frame_end || (cut_pending && queue_room);
         if (push_line)
             queue_entry = {KIND_LINE, flags_held, index_held, frame_held, length_held};
         else if (push_frame_end)
@@ -285,17 +306,19 @@ module cine_line_in (
             frame_held   <= '0;
             cross_was_up <= 1'b0;
             cut_pending  <= 1'b0;
+            entry_valid  <= 1'b0;
             queue_write  <= '0;
         end else begin
             cross_was_up <= cross_up;
-            if (queue_push) queue_write <= queue_write + 4'd1;
+            entry_valid  <= queue_push;
+            if (entry_valid) queue_write <= queue_write + 4'd1;
 
             // A crossing reset cuts the open record and closes the writer's pass
             if (cross_was_up && !cross_up) begin
                 cut_pending <= 1'b1;
                 open_record <= 1'b0;
                 fill        <= committed;
-            end else if (cut_pending && !queue_full) begin
+            end else if (cut_pending && queue_room) begin
                 cut_pending <= 1'b0;
             end
 

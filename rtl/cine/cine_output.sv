@@ -19,11 +19,9 @@ module cine_output (
     logic [10:0] write_point, read_point;
     logic        empty;
 
-    // The free count is registered with this cycle's push in it, so it never overstates
-    logic [10:0] write_next;
-
-    assign write_next = write_point + 11'(push);
-    assign empty      = write_point == read_point;
+    // The free count is registered with this cycle's push in it, so it never overstates. It
+    // counts up and down, so that push, which comes late from the ring, only picks the result.
+    assign empty = write_point == read_point;
 
     always_ff @(posedge clk) begin
         if (push) buffer[write_point[9:0]] <= {push_first, push_single, push_data};
@@ -56,8 +54,12 @@ module cine_output (
             word        <= '0;
             spare       <= '0;
         end else begin
-            write_point <= write_next;
-            free_words  <= 11'd1024 - (write_next - read_point);
+            if (push) write_point <= write_point + 11'd1;
+            case ({push, read_valid})
+                2'b10:   free_words <= free_words - 11'd1;
+                2'b01:   free_words <= free_words + 11'd1;
+                default: ;
+            endcase
             if (issue) read_point <= read_point + 11'd1;
             read_valid <= issue;
 

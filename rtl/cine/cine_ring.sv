@@ -92,6 +92,7 @@ module cine_ring (
 
     logic        stream_hold;
     logic [7:0]  stream_slot, stream_line, stream_count, stream_lpf;
+    logic        slot_shared;         // stream_slot == write_slot, kept with both
     logic [31:0] stream_next;
     logic [15:0] stream_frame;
     logic [9:0]  stream_length;
@@ -155,8 +156,8 @@ module cine_ring (
     logic [7:0] stream_available;
     logic       stream_closed;
 
-    assign stream_available = stream_slot == write_slot ? write_count : stream_count;
-    assign stream_closed    = !(pass_open && stream_slot == write_slot);
+    assign stream_available = slot_shared ? write_count : stream_count;
+    assign stream_closed    = !(pass_open && slot_shared);
 
     action_t stream_request;
 
@@ -372,6 +373,7 @@ module cine_ring (
             write_cut         <= 1'b0;
             stream_hold       <= 1'b0;
             stream_slot       <= '0;
+            slot_shared       <= LAST_SLOT == 8'd0;
             stream_line       <= '0;
             stream_count      <= '0;
             stream_lpf        <= '0;
@@ -429,7 +431,7 @@ module cine_ring (
             frame_first <= commit - 32'(write_count);
             skipped     <= frame_first - stream_next;
 
-            if (stream_hold && stream_slot == write_slot) stream_count <= write_count;
+            if (stream_hold && slot_shared) stream_count <= write_count;
 
             // PLAYBACK REQUESTS
             answer_valid <= request_valid;
@@ -476,6 +478,7 @@ module cine_ring (
                     case (action)
                         WRITER_OPEN: begin
                             write_slot    <= open_slot;
+                            slot_shared   <= open_slot == stream_slot;
                             pass_open     <= 1'b1;
                             write_count   <= '0;
                             write_frame   <= record_frame;
@@ -528,6 +531,7 @@ module cine_ring (
                             stream_next   <= frame_first;
                             stream_hold   <= 1'b1;
                             stream_slot   <= write_slot;
+                            slot_shared   <= 1'b1;
                             stream_line   <= '0;
                             stream_count  <= write_count;
                             stream_frame  <= write_frame;
@@ -669,7 +673,7 @@ module cine_ring (
                             pass_open <= 1'b0;
                             last_cut  <= !close_is_complete;
                             write_lpf <= close_lpf;
-                            if (stream_hold && stream_slot == write_slot) begin
+                            if (stream_hold && slot_shared) begin
                                 stream_incomplete <= !close_is_complete;
                                 stream_lpf        <= close_lpf;
                             end

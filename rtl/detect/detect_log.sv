@@ -37,20 +37,29 @@ module detect_log #(
     end
 
     // LEADING ONE, COARSE
-    // Only bits that can still reach the table index [22:15] are kept after each shift
-    logic [23:0] coarse_shift16;
-    logic [23:8] coarse_shift8;
+    // The shifts by 16 and 8 are chosen from three byte zero tests at once rather than in
+    // turn, since the magnitude arrives over a long route. Only bits that can still reach the
+    // table index [22:15] are kept.
+    logic        high_zero, middle_zero, low_zero;
+    logic [23:8] coarse_shift;
     logic        coarse_zero;
     logic [23:8] coarse_value;
     logic [1:0]  coarse_count;   // shifts by 16 and 8
 
-    assign coarse_shift16 = in_magnitude[23:8] == '0 ? in_magnitude << 16 : in_magnitude;
-    assign coarse_shift8  = coarse_shift16[23:16] == '0 ? coarse_shift16[15:0] : coarse_shift16[23:8];
+    assign high_zero   = in_magnitude[23:16] == '0;
+    assign middle_zero = in_magnitude[15:8] == '0;
+    assign low_zero    = in_magnitude[7:0] == '0;
+
+    always_comb begin
+        if (!high_zero)        coarse_shift = in_magnitude[23:8];
+        else if (!middle_zero) coarse_shift = in_magnitude[15:0];
+        else                   coarse_shift = {in_magnitude[7:0], 8'd0};
+    end
 
     always_ff @(posedge clk) begin
-        coarse_zero  <= in_magnitude == '0;
-        coarse_value <= coarse_shift8;
-        coarse_count <= {in_magnitude[23:8] == '0, coarse_shift16[23:16] == '0};
+        coarse_zero  <= high_zero && middle_zero && low_zero;
+        coarse_value <= coarse_shift;
+        coarse_count <= {high_zero && middle_zero, high_zero && middle_zero ? low_zero : high_zero};
     end
 
     // LEADING ONE, FINE

@@ -172,9 +172,11 @@ module detect_reorder (
     );
 
     // RECORD READER
-    // Bytes pass a read stage (block RAM output), a register stage and a skid buffer in front of
+    // Bytes pass a read stage (block RAM output) and a byte queue of three entries in front of
     // the output register. The block RAM output is slow (about 4 ns), so it goes straight into
-    // a register, and the skid buffer keeps rec_ready out of the read control.
+    // the queue registers. Issue waits for a registered credit (at most two bytes in the read
+    // stage and the queue), so neither rec_ready nor the queue state reaches the wide read
+    // control in the same cycle, and the reader still issues a byte in every cycle.
     // A reader that was already idle in the cycle before issues header byte 0, a constant,
     // together with the descriptor. This wins back the cycle of the merge's output stage, and
     // records read back to back still leave one idle cycle.
@@ -193,22 +195,15 @@ module detect_reorder (
 
     logic        read_valid, read_header, read_first;
     logic [7:0]  read_value, read_data;
-    logic        hold_valid, hold_header, hold_first;
-    logic [7:0]  hold_value, hold_data;
-    logic        skid_valid, skid_first;
-    logic [7:0]  skid_data;
-    logic        push, hold_load, issue, final_byte, release_slot;
-    logic        rested, start_issue;
-    logic [7:0]  push_data;
+    logic        issue_allowed, issue, start_issue, final_byte, release_slot;
+    logic        rested, pop;
+    logic [1:0]  queued, queued_next;
 
-    assign push         = hold_valid && !skid_valid;
-    assign hold_load    = read_valid && (!hold_valid || push);
-    assign issue        = reader_active && (!read_valid || hold_load);
+    assign issue        = reader_active && issue_allowed;
     assign final_byte   = reader_payload && payload_final;
     assign release_slot = issue && final_byte;
     assign start_record = !reader_active && !descriptor_empty;
-    assign start_issue  = start_record && rested && !read_valid;
-    assign push_data    = hold_header ? hold_value : hold_data;
+    assign start_issue  = start_record && rested && issue_allowed;
 
     always_comb begin
         case (header_index)
@@ -238,13 +233,6 @@ module detect_reorder (
             read_value  <= 8'hA5;
         end
         if (issue && reader_payload) read_data <= line_memory[{reader_slot, payload_index[8:0]}];
-
-        if (hold_load) begin
-            hold_header <= read_header;
-            hold_first  <= read_first;
-            hold_value  <= read_value;
-            hold_data   <= read_data;
-        end
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -256,10 +244,10 @@ module detect_reorder (
             payload_remaining <= '0;
             payload_final     <= 1'b0;
             read_valid        <= 1'b0;
-            hold_valid        <= 1'b0;
             rested            <= 1'b1;
         end else begin
-            rested <= !reader_active;
+            rested     <= !reader_active;
+            read_valid <= issue || start_issue;
 
             if (start_record) begin
                 reader_active     <= 1'b1;
@@ -279,12 +267,6 @@ module detect_reorder (
                     payload_final     <= payload_remaining == 10'd1;
                 end
             end
-
-            if (issue || start_issue) read_valid <= 1'b1;
-            else if (hold_load)       read_valid <= 1'b0;
-
-            if (hold_load) hold_valid <= 1'b1;
-            else if (push) hold_valid <= 1'b0;
         end
     end
 
@@ -304,30 +286,48 @@ module detect_reorder (
         end
     end
 
-    // SKID BUFFER AND OUTPUT REGISTER
-    logic output_free;
+    // BYTE QUEUE AND OUTPUT REGISTER
+    // The read stage always moves on into the queue, which the credit keeps from overflowing.
+    logic       byte_header [3];
+    logic       byte_first  [3];
+    logic [7:0] byte_value  [3];
+    logic [7:0] byte_data   [3];
+    logic [1:0] byte_write, byte_read;
+    logic       output_free;
 
     assign output_free = !rec_valid || rec_ready;
+    assign pop         = output_free && queued != 2'd0;
+    assign queued_next = queued + 2'(read_valid) - 2'(pop);
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            rec_valid  <= 1'b0;
-            rec_first  <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (output_free) begin
-            rec_valid  <= skid_valid || push;
-            rec_first  <= skid_valid ? skid_first : push && hold_first;
-            skid_valid <= 1'b0;
-        end else if (push) begin
-            skid_valid <= 1'b1;
+    always_ff @(posedge clk) begin
+        if (read_valid) begin
+            byte_header[byte_write] <= read_header;
+            byte_first[byte_write]  <= read_first;
+            byte_value[byte_write]  <= read_value;
+            byte_data[byte_write]   <= read_data;
+        end
+        if (output_free) begin
+            rec_data <= byte_header[byte_read] ? byte_value[byte_read] : byte_data[byte_read];
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (output_free) rec_data <= skid_valid ? skid_data : push_data;
-        if (!output_free && push) begin
-            skid_data  <= push_data;
-            skid_first <= hold_first;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            byte_write    <= '0;
+            byte_read     <= '0;
+            queued        <= '0;
+            issue_allowed <= 1'b1;
+            rec_valid     <= 1'b0;
+            rec_first     <= 1'b0;
+        end else begin
+            queued        <= queued_next;
+            issue_allowed <= 3'(queued_next) + 3'(issue || start_issue) <= 3'd2;
+            if (read_valid) byte_write <= byte_write == 2'd2 ? 2'd0 : byte_write + 2'd1;
+            if (pop)        byte_read  <= byte_read == 2'd2 ? 2'd0 : byte_read + 2'd1;
+            if (output_free) begin
+                rec_valid <= queued != 2'd0;
+                rec_first <= queued != 2'd0 && byte_first[byte_read];
+            end
         end
     end
 endmodule

@@ -7,6 +7,7 @@ module adc_combine #(
 ) (
     input  logic                     clk_core,
     input  logic                     rst_core,
+    input  logic [3:0]               rst_watch,    // leaf of each converter's watch
     input  logic                     clear,        // restart pairing
     input  logic                     pair_soon,    // pair_start follows unless cleared
     input  logic                     pair_start,
@@ -50,14 +51,16 @@ module adc_combine #(
 
     // STEP FLAGS
     // Registered a cycle ahead: measure_last is the last measurement count, select_final the last
-    // selection step while the state is SELECT.
+    // selection step while the state is SELECT, and selecting the state SELECT itself, which
+    // enables the wide selection steps below from a register beside them.
     logic [7:0] measure_count;
     logic       measure_last;
     logic [3:0] select_step;
     logic       select_final;
     logic       select_final_next;
+    logic       selecting;
 
-    assign select_final_next = !clear && !pair_start && (state == SELECT)
+    assign select_final_next = !clear && !pair_start && selecting
                              && (select_step == 4'd10 || (select_step == 4'd11 && core_phase != 2'd2));
 
     // The flags here, the read strobe and running are kept, because synthesis would otherwise
@@ -68,10 +71,13 @@ module adc_combine #(
             measure_count <= '0;
             measure_last  <= 1'b0;
             select_final  <= 1'b0;
+            selecting     <= 1'b0;
         end else begin
             measure_count <= (state == MEASURE) ? measure_count + 8'd1 : 8'd0;
             measure_last  <= (state == MEASURE) && (measure_count == 8'(MEASURE_CYCLES - 2));
             select_final  <= select_final_next;
+            selecting     <= !clear && !pair_start && ((state == MEASURE && measure_last)
+                                                       || (selecting && !(select_final && core_phase == 2'd2)));
         end
     end
 
@@ -209,7 +215,7 @@ module adc_combine #(
                 settle_read[c] <= '0;
                 cut[c]         <= '0;
             end
-        end else if (state != SELECT) begin
+        end else if (!selecting) begin
             select_step <= '0;
             candidate   <= '0;
             skew_any    <= 1'b0;
@@ -339,46 +345,60 @@ module adc_combine #(
     // CONVERTER WATCH
     // Each converter's reads, histograms, level watch and fault causes take registered copies of
     // the controls above, placed beside them and decoded from the state and clear a cycle ahead,
-    // so no decode of the pairing state crosses the die in the cycle it is used.
+    // so no decode of the pairing state crosses the die in the cycle it is used. They reset from
+    // the converter's own leaf, which sits at the same depth as rst_core.
     logic [3:0] fault_event;
 
     for (genvar c = 0; c < 4; c++) begin : watch
         // CONTROL COPIES
+        // The state part of the drain, measure and run flags is registered without clear, which
+        // is taken from cleared after the register. Otherwise clear from line control and the
+        // state decode meet in one shared gate and reach the far converters in series.
         (* keep *) logic       cleared;       // clear in the cycle before
         (* keep *) logic       pair_near;
         (* keep *) logic       read_near;
+        (* keep *) logic       read_sample;   // the same for the sample registers
         (* keep *) logic       drain_near;    // state DRAIN
-        (* keep *) logic       drain_open;    // arrivals drained
-        (* keep *) logic       measure_near;
-        (* keep *) logic       run_near;
+        (* keep *) logic       drain_state;
+        (* keep *) logic       measure_state;
+        (* keep *) logic       run_state;
         (* keep *) logic       final_near;
         (* keep *) logic [1:0] phase_near;
+        logic                  drain_open;    // arrivals drained
+        logic                  measure_near;
+        logic                  run_near;
 
         (* keep *)
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
+        always_ff @(posedge clk_core or posedge rst_watch[c]) begin
+            if (rst_watch[c]) begin
                 cleared      <= 1'b0;
                 pair_near    <= 1'b0;
                 read_near    <= 1'b0;
-                drain_near   <= 1'b1;
-                drain_open   <= 1'b0;
-                measure_near <= 1'b0;
-                run_near     <= 1'b0;
-                final_near   <= 1'b0;
-                phase_near   <= 2'd0;
+                read_sample  <= 1'b0;
+                drain_near    <= 1'b1;
+                drain_state   <= 1'b0;
+                measure_state <= 1'b0;
+                run_state     <= 1'b0;
+                final_near    <= 1'b0;
+                phase_near    <= 2'd0;
             end else begin
-                cleared      <= clear;
-                pair_near    <= pair_soon && !clear;
-                read_near    <= strobe_due && !clear;
-                drain_near   <= clear || (state == DRAIN && !pair_start);
-                drain_open   <= !clear && (pair_start || state == MEASURE || state == SELECT
-                                           || (state == FLUSH && !read_strobe && epoch + 5'd1 < 5'(cut[c])));
-                measure_near <= !clear && (pair_start || (state == MEASURE && !measure_last));
-                run_near     <= !clear && !pair_start && (state == RUN || (state == FLUSH && read_strobe));
-                final_near   <= select_final_next;
-                phase_near   <= (phase_near == 2'd2) ? 2'd0 : phase_near + 2'd1;
+                cleared       <= clear;
+                pair_near     <= pair_soon && !clear;
+                read_near     <= strobe_due && !clear;
+                read_sample   <= strobe_due && !clear;
+                drain_near    <= clear || (state == DRAIN && !pair_start);
+                drain_state   <= pair_start || state == MEASURE || state == SELECT
+                              || (state == FLUSH && !read_strobe && epoch + 5'd1 < 5'(cut[c]));
+                measure_state <= pair_start || (state == MEASURE && !measure_last);
+                run_state     <= !pair_start && (state == RUN || (state == FLUSH && read_strobe));
+                final_near    <= select_final_next;
+                phase_near    <= (phase_near == 2'd2) ? 2'd0 : phase_near + 2'd1;
             end
         end
+
+        assign drain_open   = drain_state && !cleared;
+        assign measure_near = measure_state && !cleared;
+        assign run_near     = run_state && !cleared;
 
         // FIFO STATUS
         // The FIFO level is taken into registers before any use, because its read
@@ -392,8 +412,8 @@ module adc_combine #(
         logic                   arrived;
         logic                   drain_read;
 
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
+        always_ff @(posedge clk_core or posedge rst_watch[c]) begin
+            if (rst_watch[c]) begin
                 taken      <= 1'b0;
                 level      <= '0;
                 level_left <= '0;
@@ -415,7 +435,7 @@ module adc_combine #(
         logic [95:0] sample_word;
 
         always_ff @(posedge clk_core) begin
-            if (read_near) sample_word <= fifo_data[96*c +: 96];
+            if (read_sample) sample_word <= fifo_data[96*c +: 96];
         end
 
         assign samples[96*c +: 96] = sample_word;
@@ -423,8 +443,8 @@ module adc_combine #(
         // ARRIVAL HISTOGRAM
         logic [6:0] phase_count [3];
 
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
+        always_ff @(posedge clk_core or posedge rst_watch[c]) begin
+            if (rst_watch[c]) begin
                 for (int p = 0; p < 3; p++) phase_count[p] <= '0;
             end else if (measure_near) begin
                 if (arrived) phase_count[phase_near] <= phase_count[phase_near] + 7'd1;
@@ -445,8 +465,8 @@ module adc_combine #(
         logic [5:0] changes;
         logic [5:0] early_changes;
 
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
+        always_ff @(posedge clk_core or posedge rst_watch[c]) begin
+            if (rst_watch[c]) begin
                 changes       <= '0;
                 early_changes <= '0;
             end else if (measure_near) begin
@@ -463,22 +483,31 @@ module adc_combine #(
         // PAIRING INPUTS
         // Formed every cycle. They are read only while selecting, when the counts hold still.
         logic [8:0] total;
+        logic       first_win;
+        logic       second_win;
+        logic       early_arrival;
+        logic       total_bad;
 
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
-                first_wins[c]  <= 1'b0;
-                second_wins[c] <= 1'b0;
-                early_half[c]  <= 1'b0;
-                total          <= '0;
-                count_bad[c]   <= 1'b0;
+        always_ff @(posedge clk_core or posedge rst_watch[c]) begin
+            if (rst_watch[c]) begin
+                first_win     <= 1'b0;
+                second_win    <= 1'b0;
+                early_arrival <= 1'b0;
+                total         <= '0;
+                total_bad     <= 1'b0;
             end else begin
-                first_wins[c]  <= phase_count[0] >= phase_count[1] && phase_count[0] >= phase_count[2];
-                second_wins[c] <= phase_count[1] >= phase_count[2];
-                early_half[c]  <= {early_changes, 1'b0} > {1'b0, changes};
-                total          <= 9'(phase_count[0]) + 9'(phase_count[1]) + 9'(phase_count[2]);
-                count_bad[c]   <= (total < 9'(SAMPLES_MEASURED - 1)) || (total > 9'(SAMPLES_MEASURED + 1));
+                first_win     <= phase_count[0] >= phase_count[1] && phase_count[0] >= phase_count[2];
+                second_win    <= phase_count[1] >= phase_count[2];
+                early_arrival <= {early_changes, 1'b0} > {1'b0, changes};
+                total         <= 9'(phase_count[0]) + 9'(phase_count[1]) + 9'(phase_count[2]);
+                total_bad     <= (total < 9'(SAMPLES_MEASURED - 1)) || (total > 9'(SAMPLES_MEASURED + 1));
             end
         end
+
+        assign first_wins[c]  = first_win;
+        assign second_wins[c] = second_win;
+        assign early_half[c]  = early_arrival;
+        assign count_bad[c]   = total_bad;
 
         // LEVEL WATCH
         // The level summed over a window is the time its samples wait, so a drift of
@@ -499,8 +528,8 @@ module adc_combine #(
 
         assign window_end = (window_count == WINDOW_WIDTH'(WINDOW_CYCLES - 1));
 
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
+        always_ff @(posedge clk_core or posedge rst_watch[c]) begin
+            if (rst_watch[c]) begin
                 window_count    <= '0;
                 window_done     <= 1'b0;
                 compare         <= 1'b0;
@@ -541,8 +570,8 @@ module adc_combine #(
 
         assign changed = (activity[c] != activity_last);
 
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) begin
+        always_ff @(posedge clk_core or posedge rst_watch[c]) begin
+            if (rst_watch[c]) begin
                 activity_last <= 1'b0;
                 idle_count    <= '0;
                 stopped       <= 1'b0;
@@ -561,8 +590,8 @@ module adc_combine #(
         logic empty;
         logic underflow;
 
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) empty <= 1'b1;
+        always_ff @(posedge clk_core or posedge rst_watch[c]) begin
+            if (rst_watch[c]) empty <= 1'b1;
             else          empty <= fifo_level[LEVEL_WIDTH*c +: LEVEL_WIDTH] == LEVEL_WIDTH'(fifo_read[c] & fifo_valid[c]);
         end
 

@@ -5,7 +5,8 @@ module adc_frontend #(
 ) (
     input  logic              clk_core,
     input  logic              rst_core,
-    input  logic [3:0]        rst_converter,  // core side of each converter's crossings
+    input  logic [3:0]        rst_converter,  // core side of each converter's crossings and watch
+    input  logic              rst_serial,     // serial port beside its pins
     input  logic [3:0]        clk_word,
     input  logic [4:0]        eclk,
     input  logic [3:0]        rst_word,
@@ -81,6 +82,7 @@ module adc_frontend #(
         (* keep *) logic rst_word_leaf = 1'b1;
         // verilator lint_on PROCASSINIT
         logic [1:0] rst_lane_leaf;
+        logic [1:0] rst_capture_leaf;
 
         (* keep *)
         always_ff @(posedge clk_word[c] or posedge rst_word[c]) begin
@@ -102,6 +104,22 @@ module adc_frontend #(
             assign rst_lane_leaf[g] = held;
         end
 
+        // The lane word registers feed the FIFO and can sit far from their lanes, so each half takes
+        // one more copy of the stage.
+        for (genvar g = 0; g < 2; g++) begin : capture_leaf
+            // verilator lint_off PROCASSINIT
+            (* keep *) logic held = 1'b1;
+            // verilator lint_on PROCASSINIT
+
+            (* keep *)
+            always_ff @(posedge clk_word[c] or posedge rst_word[c]) begin
+                if (rst_word[c]) held <= 1'b1;
+                else             held <= 1'b0;
+            end
+
+            assign rst_capture_leaf[g] = held;
+        end
+
         crossing_reset control_reset (
             .clk_a(clk_word[c]), .rst_a(rst_word_leaf), .clk_b(clk_core), .rst_b(rst_converter[c]),
             .reset_a(reset_word_side), .reset_b(reset_core_side),
@@ -110,6 +128,7 @@ module adc_frontend #(
 
         adc_word word (
             .clk_word(clk_word[c]), .rst_deserializer(rst_word[c]), .rst_word(rst_word_leaf), .rst_lanes(rst_lane_leaf),
+            .rst_captures(rst_capture_leaf),
             .rst_crossing(reset_word_side), .crossing_ready(ready_word_side),
             .eclk_frame(eclk[c]), .eclk_lane(eclk_lane),
             .lane(lane[8*c +: 8]), .frame(frame[c]),
@@ -184,7 +203,7 @@ module adc_frontend #(
     );
 
     adc_serial serial (
-        .clk_core(clk_core), .rst_core(rst_core), .start(serial_start),
+        .clk_core(clk_core), .rst_core(rst_serial), .start(serial_start),
         .address(TEST_MODE_ADDRESS), .data(serial_data), .busy(serial_busy),
         .sclk(conv_sclk), .sdio(conv_sdio), .csb(serial_select)
     );
@@ -193,8 +212,8 @@ module adc_frontend #(
 
     // PAIRING AND READ
     adc_combine #(.LEVEL_WIDTH(LEVEL_WIDTH)) combine (
-        .clk_core(clk_core), .rst_core(rst_core), .clear(clear), .pair_soon(pair_soon),
-        .pair_start(pair_start), .lock_expected(lock_expected), .locked(locked), .frame_offset(frame_offset),
+        .clk_core(clk_core), .rst_core(rst_core), .rst_watch(rst_converter), .clear(clear),
+        .pair_soon(pair_soon), .pair_start(pair_start), .lock_expected(lock_expected), .locked(locked), .frame_offset(frame_offset),
         .activity(activity), .activity_fall(activity_fall),
         .fifo_ready(fifo_ready), .fifo_valid(fifo_valid), .fifo_level(fifo_level),
         .fifo_data(fifo_data), .fifo_read(fifo_read),

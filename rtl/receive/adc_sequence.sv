@@ -26,10 +26,26 @@ module adc_sequence #(
 
     state_t                 state;
     logic [TIMER_WIDTH-1:0] timer;
+    logic                   align_last;    // timer at the alignment limit while in ALIGN
+    logic                   settle_last;   // timer at the settle time while settling
 
     assign align_request = (state == REQUEST);
     assign serial_start  = !clear && !serial_busy && (state == TEST_START || state == NORMAL_START);
     assign serial_data   = (state == TEST_START) ? TEST_DESKEW : TEST_OFF;
+
+    // TIMER FLAGS
+    // Registered a cycle ahead, so the lock flags of the converters, which come from across the
+    // die, meet no counter compare. Each state is entered with the timer at zero.
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            align_last  <= 1'b0;
+            settle_last <= 1'b0;
+        end else begin
+            align_last  <= (state == REQUEST) ? (ALIGN_LIMIT == 1) : (timer == TIMER_WIDTH'(ALIGN_LIMIT - 2));
+            settle_last <= (state == TEST_WRITE || state == NORMAL_WRITE) ? (SETTLE_CYCLES == 1)
+                                                                         : (timer == TIMER_WIDTH'(SETTLE_CYCLES - 2));
+        end
+    end
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
@@ -52,7 +68,7 @@ module adc_sequence #(
                     if (!serial_busy) state <= TEST_SETTLE;
                 end
 
-                TEST_SETTLE: if (timer == TIMER_WIDTH'(SETTLE_CYCLES - 1)) state <= REQUEST;
+                TEST_SETTLE: if (settle_last) state <= REQUEST;
 
                 // every converter aligns on its own
                 REQUEST: begin
@@ -61,7 +77,7 @@ module adc_sequence #(
                 end
 
                 ALIGN: begin
-                    if (&locked || timer == TIMER_WIDTH'(ALIGN_LIMIT - 1)) begin
+                    if (&locked || align_last) begin
                         state         <= NORMAL_START;
                         lock_expected <= 1'b1;
                     end
@@ -75,7 +91,7 @@ module adc_sequence #(
                     if (!serial_busy) state <= NORMAL_SETTLE;
                 end
 
-                NORMAL_SETTLE: if (timer == TIMER_WIDTH'(SETTLE_CYCLES - 1)) state <= PAIR;
+                NORMAL_SETTLE: if (settle_last) state <= PAIR;
 
                 PAIR: state <= IDLE;
 

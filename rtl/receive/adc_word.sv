@@ -8,6 +8,7 @@ module adc_word #(
     input  logic        rst_deserializer, // rst_word of the converter, IDDRX2F only
     input  logic        rst_word,         // its leaf, released a cycle later
     input  logic [1:0]  rst_lanes,        // copies of the leaf, lanes 0 to 3 and 4 to 7
+    input  logic [1:0]  rst_captures,     // the same for the lane word registers
     input  logic        rst_crossing,     // word side of the joint crossing reset
     input  logic        crossing_ready,
     input  logic        eclk_frame,
@@ -44,8 +45,11 @@ module adc_word #(
     // WORD PHASE
     // tick and the FIFO write enable are registered copies of phase 0, which follows phase 2.
     logic [1:0] phase;
+    logic [1:0] phase_following;
     logic       slip_pending;
     logic       tick;
+
+    assign phase_following = (phase == 2'd2) ? 2'd0 : (phase == 2'd1 && slip_pending) ? 2'd1 : phase + 2'd1;
 
     // Kept, so that tick and write_tick stay two registers.
     (* keep *)
@@ -54,9 +58,8 @@ module adc_word #(
             phase <= 2'd0;
             tick  <= 1'b1;
         end else begin
-            tick <= (phase == 2'd2);
-            if (phase == 2'd2)                          phase <= 2'd0;
-            else if (!(phase == 2'd1 && slip_pending))  phase <= phase + 2'd1;
+            tick  <= (phase == 2'd2);
+            phase <= phase_following;
         end
     end
 
@@ -69,18 +72,16 @@ module adc_word #(
     end
 
     // GEARBOXES
-    logic [3:0]  frame_position;
+    // A word is captured in phase 2 less the group of its position (0 to 3, 4 to 7, 8 to 11).
     logic [11:0] frame_word;
     logic [3:0]  lane_position [8];
     logic [11:0] lane_word [8];
 
     // The frame word is always taken in the middle group, so every lane of the
     // converter lies within four bits of it without wrapping to another sample.
-    assign frame_position = {2'b01, frame_offset};
-
     adc_lane frame_gearbox (
-        .clk_word(clk_word), .rst_word(rst_word), .bits(frame_bits), .phase(phase),
-        .position(frame_position), .word(frame_word)
+        .clk_word(clk_word), .rst_word(rst_word), .rst_capture(rst_word), .bits(frame_bits),
+        .shift(frame_offset), .capture(phase == 2'd1), .word(frame_word)
     );
 
     // The lane positions sit with their gearboxes, under the reset leaf of their half, and move
@@ -91,18 +92,28 @@ module adc_word #(
 
     for (genvar l = 0; l < 8; l++) begin : gearbox
         logic [3:0] position;
+        logic [3:0] position_following;
+        logic       capture;
+
+        assign position_following = position_clear ? 4'd0 : position_load[l] ? position_next : position;
 
         always_ff @(posedge clk_word or posedge rst_lanes[l / 4]) begin
-            if (rst_lanes[l / 4])      position <= '0;
-            else if (position_clear)   position <= '0;
-            else if (position_load[l]) position <= position_next;
+            if (rst_lanes[l / 4]) position <= '0;
+            else                  position <= position_following;
+        end
+
+        // The capture enable is registered from the next phase and position, so that it can sit
+        // with the word registers when the FIFO pulls them away from the lane.
+        always_ff @(posedge clk_word or posedge rst_captures[l / 4]) begin
+            if (rst_captures[l / 4]) capture <= 1'b0;
+            else                     capture <= (phase_following == 2'd2 - position_following[3:2]);
         end
 
         assign lane_position[l] = position;
 
         adc_lane lane_gearbox (
-            .clk_word(clk_word), .rst_word(rst_lanes[l / 4]), .bits(lane_bits[l]), .phase(phase),
-            .position(lane_position[l]), .word(lane_word[l])
+            .clk_word(clk_word), .rst_word(rst_lanes[l / 4]), .rst_capture(rst_captures[l / 4]),
+            .bits(lane_bits[l]), .shift(position[1:0]), .capture(capture), .word(lane_word[l])
         );
 
         assign write_data[12*l +: 12] = lane_word[l];
@@ -113,11 +124,12 @@ module adc_word #(
     // REQUEST HANDSHAKE
     logic request_seen;
     logic request_new;
-    logic echo;
+    (* keep *) logic echo;
+    (* keep *) logic echo_core;  // copy for clk_core
 
     sync_bit request_sync (.clk(clk_word), .rst(rst_crossing), .d(request), .q(request_seen));
 
-    assign serviced = echo;
+    assign serviced = echo_core;
 
     // ALIGNMENT
     typedef enum logic [2:0] {IDLE, START, FRAME, LANES, VERIFY, LOCKED, LOST} state_t;
@@ -216,10 +228,19 @@ module adc_word #(
     end
 
     // The aligned flag falls one cycle before the echo changes, so clk_core never
-    // sees the new echo together with a stale aligned flag.
+    // sees the new echo together with a stale aligned flag. The echo that clk_core takes is a
+    // kept copy, so the one in the request decode can stay beside the alignment logic while the
+    // copy sits beside the core side synchronizer.
+    (* keep *)
     always_ff @(posedge clk_word or posedge rst_crossing) begin
         if (rst_crossing)        echo <= 1'b0;
         else if (state == START) echo <= request_seen;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_word or posedge rst_crossing) begin
+        if (rst_crossing)        echo_core <= 1'b0;
+        else if (state == START) echo_core <= request_seen;
     end
 
     always_ff @(posedge clk_word or posedge rst_word) begin

@@ -106,7 +106,18 @@ module veritate_top (
     reset_stage #(.STAGES(3), .ASYNC(1'b0)) lines_leaf (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_lines));
     reset_stage #(.STAGES(3), .ASYNC(1'b0)) detection_leaf (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_detection));
     reset_stage #(.STAGES(3), .ASYNC(1'b0)) ring_leaf (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_ring));
-    reset_stage #(.STAGES(3), .ASYNC(1'b0)) transmit_leaf (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_transmit));
+
+    // Transmit sequencer: one stage for the unit, then a leaf of two stages for its core side and
+    // one for the pattern write copies of each pulser edge, which lie beside the pulsers.
+    logic       rst_transmit_unit;
+    logic [1:0] rst_transmit_edge;
+
+    reset_stage #(.ASYNC(1'b0)) transmit_stage (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_transmit_unit));
+    reset_stage #(.STAGES(2), .ASYNC(1'b0)) transmit_leaf (.clk(clk_core), .rst_in(rst_transmit_unit), .rst_out(rst_transmit));
+
+    for (genvar e = 0; e < 2; e++) begin : transmit_edge
+        reset_stage #(.STAGES(2), .ASYNC(1'b0)) edge_leaf (.clk(clk_core), .rst_in(rst_transmit_unit), .rst_out(rst_transmit_edge[e]));
+    end
 
     // Band split and channel units: one stage for the band split, one for each group, then a leaf for
     // the group (its copies and lanes) and one for each channel unit of its column group, so no leaf
@@ -136,19 +147,21 @@ module veritate_top (
         reset_stage #(.ASYNC(1'b0)) copy_leaf (.clk(clk_core), .rst_in(rst_beams_copy[k]), .rst_out(rst_beam_copy[k]));
     end
 
-    // Transmit: the sequence registers and edge copies, the driver enable, and for each edge one
-    // stage, then a leaf per group of four channels for their copies, channels and pulser I/O
-    // registers. Every clk_tx flip-flop sits two stages below the transmit reset_sync. The enable
-    // and its permit synchronizer take a leaf of their own beside the pin, which also keeps
-    // synthesis from merging that synchronizer with the sequencer's.
+    // Transmit: the sequence registers and edge copies, the sequencer's permit synchronizer, the
+    // driver enable, and for each edge one stage, then a leaf per group of four channels for their
+    // copies, channels and pulser I/O registers. Every clk_tx flip-flop sits two stages below the
+    // transmit reset_sync. Each permit synchronizer takes a leaf of its own, which keeps synthesis
+    // from merging the two and lets each leaf sit beside its synchronizer.
     localparam int TX_GROUPS = 4;
 
     logic                   rst_tx;
+    logic                   rst_tx_permit;
     logic                   rst_tx_enable;
     logic [1:0]             rst_tx_branch;
     logic [2*TX_GROUPS-1:0] rst_tx_edge;
 
     reset_stage #(.STAGES(2)) tx_leaf (.clk(clk_tx), .rst_in(rst_tx_root), .rst_out(rst_tx));
+    reset_stage #(.STAGES(2)) permit_leaf (.clk(clk_tx), .rst_in(rst_tx_root), .rst_out(rst_tx_permit));
     reset_stage #(.STAGES(2)) enable_leaf (.clk(clk_tx), .rst_in(rst_tx_root), .rst_out(rst_tx_enable));
 
     for (genvar e = 0; e < 2; e++) begin : tx_edge
@@ -177,9 +190,11 @@ module veritate_top (
 
     assign realign = realign_line | realign_request;
 
-    // The core side of each converter's crossings takes a leaf of its own beside the converter.
+    // The core side of each converter's crossings and its watch take a leaf of their own beside the
+    // converter, and the serial port one beside its pins.
     logic       rst_adc_stage;
     logic [3:0] rst_converter;
+    logic       rst_serial;
 
     reset_stage #(.STAGES(2), .ASYNC(1'b0)) converter_stage (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_adc_stage));
 
@@ -187,8 +202,10 @@ module veritate_top (
         reset_stage #(.ASYNC(1'b0)) leaf (.clk(clk_core), .rst_in(rst_adc_stage), .rst_out(rst_converter[c]));
     end
 
+    reset_stage #(.STAGES(3), .ASYNC(1'b0)) serial_leaf (.clk(clk_core), .rst_in(rst_processing_root), .rst_out(rst_serial));
+
     adc_frontend adc (
-        .clk_core, .rst_core(rst_adc), .rst_converter,
+        .clk_core, .rst_core(rst_adc), .rst_converter, .rst_serial,
         .clk_word, .eclk, .rst_word,
         .lane(adc_lane_p), .frame(adc_fco_p),
         .sample_valid, .samples, .sample_index, .receive_ok, .converter_fault,
@@ -414,13 +431,13 @@ module veritate_top (
     logic        permit_tx;
 
     transmit_sequencer #(.EDGE_GROUPS(TX_GROUPS)) transmit (
-        .clk_core, .rst_core(rst_transmit),
+        .clk_core, .rst_core(rst_transmit), .rst_core_edge(rst_transmit_edge),
         .command_valid, .command_transmit, .command_idle, .answer_valid, .answer_fired,
         .transmit_ready, .transmit_stopped,
         .permit(permit_transmit), .pulse_length, .mux_settle,
         .table_we(copy_table_we[2]), .table_id(copy_table_id[2]), .table_address(copy_table_address[2]),
         .table_data(copy_table_data[2]),
-        .clk_tx, .rst_tx, .rst_tx_edge,
+        .clk_tx, .rst_tx, .rst_tx_permit, .rst_tx_edge,
         .pulser_d, .hvmux_clk, .hvmux_data, .hvmux_latch, .hvmux_clear_n
     );
 

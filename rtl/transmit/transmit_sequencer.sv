@@ -6,6 +6,7 @@ module transmit_sequencer #(
     // CORE SIDE
     input  logic        clk_core,
     input  logic        rst_core,          // asynchronous, core processing
+    input  logic [1:0]  rst_core_edge,     // same tree, the pattern write copies of each edge
     input  logic        command_valid,     // accepted while command_idle
     input  logic [4:0]  command_transmit,
     output logic        command_idle,
@@ -27,6 +28,7 @@ module transmit_sequencer #(
     // and edge copies, and the copies and channels of each channel group, leaf e * EDGE_GROUPS + g
     // for group g of edge e (clock and reset plan, section Reset trees).
     input  logic        rst_tx,
+    input  logic        rst_tx_permit,     // same tree, the permit synchronizer
     input  logic [2*EDGE_GROUPS-1:0] rst_tx_edge,
     output logic [63:0] pulser_d,          // D of the pulser I/O registers
     output logic        hvmux_clk,
@@ -89,9 +91,10 @@ module transmit_sequencer #(
     logic        refusing;                 // command taken while the crossing is in reset
     logic [5:0]  read_count;
     logic        read_valid;
+    logic [1:0]  read_half;                // read_valid for the delays of channels 0-15 and 16-31
     logic [10:0] delay_read;
+    logic [10:0] delay_word;
     logic [31:0] mux_read;
-    logic [10:0] held_delay [32];
     logic [63:0] held_group;
 
     assign command_idle = link_idle && !preparing && !link_valid;
@@ -111,11 +114,14 @@ module transmit_sequencer #(
             prepare_transmit <= '0;
             read_count       <= '0;
             read_valid       <= 1'b0;
+            read_half        <= '0;
             link_valid       <= 1'b0;
         end else begin
-            link_valid <= 1'b0;
-            refusing   <= command_valid && command_idle && !transmit_ready;
-            read_valid <= preparing && !refusing && read_count != 6'd32;
+            link_valid   <= 1'b0;
+            refusing     <= command_valid && command_idle && !transmit_ready;
+            read_valid   <= preparing && !refusing && read_count != 6'd32;
+            read_half[0] <= preparing && !refusing && read_count < 6'd16;
+            read_half[1] <= preparing && !refusing && read_count >= 6'd16 && read_count != 6'd32;
 
             if (command_valid && command_idle) begin
                 preparing        <= 1'b1;
@@ -136,10 +142,29 @@ module transmit_sequencer #(
     // Read data arrives one cycle after its address, when read_count has moved on to c + 1.
     always_ff @(posedge clk_core) begin
         if (read_valid) begin
-            held_delay[31] <= delay_read;
-            for (int c = 0; c < 31; c++) held_delay[c] <= held_delay[c + 1];
             if (read_count == 6'd1) held_group[31:0]  <= mux_read;
             if (read_count == 6'd2) held_group[63:32] <= mux_read;
+        end
+    end
+
+    // The delays of each edge shift into a chain of their own beside that edge's relay, under
+    // an enable copied beside the chain, so no register drives both chains or reaches across the
+    // die. The delay word is registered once after the block RAM for the same reason, and the
+    // last delay still settles in the cycle before the request toggle flips.
+    always_ff @(posedge clk_core) delay_word <= delay_read;
+
+    for (genvar e = 0; e < 2; e++) begin : held
+        (* keep *) logic shift;
+        logic [10:0] delay [16];
+
+        (* keep *)
+        always_ff @(posedge clk_core) shift <= read_half[e];
+
+        always_ff @(posedge clk_core) begin
+            if (shift) begin
+                delay[15] <= delay_word;
+                for (int c = 0; c < 15; c++) delay[c] <= delay[c + 1];
+            end
         end
     end
 
@@ -160,9 +185,18 @@ module transmit_sequencer #(
     // The link holds no command while one is refused here, so the two answers never meet.
     assign answer_valid = link_answer_valid | refusing;
 
+    // The placer may put the synchronizer far from the sequence, so the sequence decides from a
+    // registered copy of the permit beside it. The pulser gate takes both, so a stop still reaches
+    // the pins within the permit bound and a permit low for one cycle cannot reopen the gate.
     logic permit_tx;
+    logic permit_seen;
 
-    sync_bit permit_cross (.clk(clk_tx), .rst(rst_tx), .d(permit), .q(permit_tx));
+    sync_bit permit_cross (.clk(clk_tx), .rst(rst_tx_permit), .d(permit), .q(permit_tx));
+
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) permit_seen <= 1'b0;
+        else        permit_seen <= permit_tx;
+    end
 
     // SEQUENCE
     typedef enum logic [1:0] {IDLE, SHIFT, SETTLE, FIRE} state_t;
@@ -174,11 +208,12 @@ module transmit_sequencer #(
     logic [PHASE_WIDTH-1:0] phase;
     logic        slot_start;
     logic        bit_slot;                 // slot is 1 to LAST_BIT_SLOT, kept as a register
-    logic        advance;                  // element steps on at this slot start
+    logic        advance;                  // element steps on at this slot start, kept as a register
     logic [6:0]  element;
     logic [11:0] step;                     // a cycle ahead of the channels' view
     logic        stopped;
     logic        accept;
+    logic        fire_ready;               // idle with the permit seen high, kept as a register
     logic        firing;                   // state is FIRE, kept as a register for its fanout
     logic        gating;                   // state is SETTLE or FIRE, the window of the pulser gate
 
@@ -189,10 +224,9 @@ module transmit_sequencer #(
     logic [5:0]  last_index;               // pulse length less one
     logic        length_nonzero;
 
-    assign enable        = permit_tx & link_ready;
+    assign enable        = permit_seen & link_ready;
     assign slot_start    = phase == '0;
-    assign advance       = state == SHIFT && slot_start && slot != '0;
-    assign respond_fired = (state == IDLE) & permit_tx;
+    assign respond_fired = fire_ready;
     assign accept        = request && respond_fired;
 
     // The channels see the step counter through two copy registers, so the counter runs a cycle
@@ -211,7 +245,20 @@ module transmit_sequencer #(
             stopped        <= 1'b1;
             firing         <= 1'b0;
             gating         <= 1'b0;
+            advance        <= 1'b0;
+            fire_ready     <= 1'b0;
         end else begin
+            // high in SHIFT at the start of every slot but the first
+            advance <= state == SHIFT && phase == PHASE_LAST && enable;
+
+            // the next state is IDLE and the next permit_seen high
+            case (state)
+                IDLE:         fire_ready <= permit_tx && !accept;
+                SHIFT,SETTLE: fire_ready <= permit_tx && !enable;
+                FIRE:         fire_ready <= permit_tx && (!enable || step == FIRE_END);
+                default:      fire_ready <= permit_tx;
+            endcase
+
             case (state)
                 IDLE: begin
                     if (accept) begin
@@ -315,12 +362,27 @@ module transmit_sequencer #(
     // Element e is closed when e = 32 * G[t][k] + k. Elements are sent from 127 down to 0. The
     // group words rotate by one field with every step of element, so that the field of
     // k = element % 32 is always on top and no wide multiplexer lies behind element.
+    // The fields sit beside the held groups they load from, away from the sequence, so their
+    // load and rotate enables cross through registers of their own, a cycle after copy and
+    // advance. The first bit is still ready at the first bit slot, with no cycle to spare.
     logic [1:0] field;
     logic       bit_next;
+    (* keep *) logic fields_load, fields_step;
+
+    (* keep *)
+    always_ff @(posedge clk_tx or posedge rst_tx) begin
+        if (rst_tx) begin
+            fields_load <= 1'b0;
+            fields_step <= 1'b0;
+        end else begin
+            fields_load <= copy;
+            fields_step <= advance;
+        end
+    end
 
     always_ff @(posedge clk_tx) begin
-        if (copy)         fields <= held_group;
-        else if (advance) fields <= {fields[61:0], fields[63:62]};
+        if (fields_load)      fields <= held_group;
+        else if (fields_step) fields <= {fields[61:0], fields[63:62]};
 
         field    <= fields[63:62];
         bit_next <= field == element[6:5];
@@ -345,6 +407,7 @@ module transmit_sequencer #(
     for (genvar e = 0; e < 2; e++) begin : relay
         (* keep *) logic [11:0] step_copy;
         (* keep *) logic        firing_copy, gate_copy, length_copy, window_copy, load;
+        (* keep *) logic        delay_load;  // load again, beside the delays
         (* keep *) logic [5:0]  last_copy;
         logic [10:0] delay [16];
         (* keep *) logic       write;
@@ -352,9 +415,9 @@ module transmit_sequencer #(
         (* keep *) logic [1:0] value;
 
         (* keep *)
-        always_ff @(posedge clk_core or posedge rst_core) begin
-            if (rst_core) write <= 1'b0;
-            else          write <= pattern_write;
+        always_ff @(posedge clk_core or posedge rst_core_edge[e]) begin
+            if (rst_core_edge[e]) write <= 1'b0;
+            else                  write <= pattern_write;
         end
 
         (* keep *)
@@ -369,10 +432,12 @@ module transmit_sequencer #(
                 firing_copy <= 1'b0;
                 gate_copy   <= 1'b0;
                 load        <= 1'b0;
+                delay_load  <= 1'b0;
             end else begin
                 firing_copy <= firing;
-                gate_copy   <= enable && gating;
+                gate_copy   <= permit_tx && enable && gating;
                 load        <= copy;
+                delay_load  <= load;
             end
         end
 
@@ -384,9 +449,11 @@ module transmit_sequencer #(
             last_copy   <= last_index;
         end
 
+        // The delays are not used before the pulses, so their loads take one more register on
+        // the long way to each edge.
         always_ff @(posedge clk_tx) begin
-            if (load) begin
-                for (int c = 0; c < 16; c++) delay[c] <= held_delay[16 * e + c];
+            if (delay_load) begin
+                for (int c = 0; c < 16; c++) delay[c] <= held[e].delay[c];
             end
         end
     end
@@ -405,9 +472,9 @@ module transmit_sequencer #(
             assign rst_group = rst_tx_edge[e * EDGE_GROUPS + g];
 
             (* keep *)
-            always_ff @(posedge clk_core or posedge rst_core) begin
-                if (rst_core) write <= 1'b0;
-                else          write <= relay[e].write;
+            always_ff @(posedge clk_core or posedge rst_core_edge[e]) begin
+                if (rst_core_edge[e]) write <= 1'b0;
+                else                  write <= relay[e].write;
             end
 
             (* keep *)
@@ -433,7 +500,7 @@ module transmit_sequencer #(
                     length_copy <= relay[e].length_copy;
                     window_copy <= relay[e].window_copy;
                     last_copy   <= relay[e].last_copy;
-                    load        <= relay[e].load;
+                    load        <= relay[e].delay_load;
                 end
             end
 
@@ -451,24 +518,31 @@ module transmit_sequencer #(
         localparam int GROUP = (c % 16) / GROUP_CHANNELS;
         localparam int MEMBER = c % GROUP_CHANNELS;
 
-        logic [1:0] pattern [64];
+        logic [7:0] pattern [16];         // step j in bits 2 * (j / 16) + 1 to 2 * (j / 16)
         (* keep *) logic       match;
+        (* keep *) logic       start;      // match of a window of two steps or more
         (* keep *) logic       equal_low, equal_high;
         (* keep *) logic       active;
         (* keep *) logic [5:0] index;
         (* keep *) logic [5:0] remaining;  // window steps after index
-        (* keep *) logic       more;       // remaining is not zero
+        (* keep *) logic       more;       // active, and remaining is not zero
         logic       window;
-        (* keep *) logic [1:0] drive;
+        (* keep *) logic [7:0] banks;      // pattern read at index, every bank
+        (* keep *) logic [1:0] bank;       // index / 16 with the read
         (* keep *) logic       drive_window;
         logic [1:0] pulse;
         logic       rst_channel;
 
         assign rst_channel = rst_tx_edge[EDGE * EDGE_GROUPS + GROUP];
 
-        // Written on clk_core and read on clk_tx, only while the transmit side is stopped.
+        // Written on clk_core and read on clk_tx, only while the transmit side is stopped. The
+        // four banks of 16 steps share one address, so the read is registered before the bank
+        // is chosen and the LUT RAM may lie away from the window counters.
         always_ff @(posedge clk_core) begin
-            if (side[EDGE].group[GROUP].write) pattern[side[EDGE].group[GROUP].address] <= side[EDGE].group[GROUP].value;
+            for (int b = 0; b < 4; b++) begin
+                if (side[EDGE].group[GROUP].write && side[EDGE].group[GROUP].address[5:4] == 2'(b))
+                    pattern[side[EDGE].group[GROUP].address[3:0]][2*b +: 2] <= side[EDGE].group[GROUP].value;
+            end
         end
 
         assign window = (match & side[EDGE].group[GROUP].length_copy) | active;
@@ -477,13 +551,15 @@ module transmit_sequencer #(
         always_ff @(posedge clk_tx or posedge rst_channel) begin
             if (rst_channel) begin
                 match        <= 1'b0;
+                start        <= 1'b0;
                 equal_low    <= 1'b0;
                 equal_high   <= 1'b0;
                 active       <= 1'b0;
                 index        <= '0;
                 remaining    <= '0;
                 more         <= 1'b0;
-                drive        <= 2'b00;
+                banks        <= '0;
+                bank         <= '0;
                 drive_window <= 1'b0;
                 pulse        <= 2'b00;
             end else begin
@@ -492,15 +568,17 @@ module transmit_sequencer #(
                 equal_low  <= side[EDGE].group[GROUP].step_copy[5:0] == side[EDGE].group[GROUP].delay[MEMBER][5:0];
                 equal_high <= side[EDGE].group[GROUP].step_copy[11:6] == {1'b0, side[EDGE].group[GROUP].delay[MEMBER][10:6]};
                 match      <= side[EDGE].group[GROUP].firing_copy && equal_low && equal_high;
+                start      <= side[EDGE].group[GROUP].firing_copy && equal_low && equal_high
+                              && side[EDGE].group[GROUP].window_copy;
 
                 // The window counts down to its end, and whether it goes on is decided a cycle
                 // ahead, so no compare lies between index and its next value.
-                if (match && side[EDGE].group[GROUP].window_copy) begin
+                if (start) begin
                     active    <= 1'b1;
                     index     <= 6'd1;
                     remaining <= side[EDGE].group[GROUP].last_copy - 1'b1;
                     more      <= side[EDGE].group[GROUP].last_copy != 6'd1;
-                end else if (active && more) begin
+                end else if (more) begin
                     index     <= index + 1'b1;
                     remaining <= remaining - 1'b1;
                     more      <= remaining != 6'd1;
@@ -509,10 +587,11 @@ module transmit_sequencer #(
                     index  <= '0;
                 end
 
-                // The pattern read is registered once. The gate still acts on the last stage.
-                drive        <= pattern[index];
+                // The bank is chosen in the last stage, where the gate also acts.
+                banks        <= pattern[index[3:0]];
+                bank         <= index[5:4];
                 drive_window <= window;
-                pulse        <= (drive_window && side[EDGE].group[GROUP].gate_copy) ? drive : 2'b00;
+                pulse        <= (drive_window && side[EDGE].group[GROUP].gate_copy) ? banks[2*bank +: 2] : 2'b00;
             end
         end
 

@@ -90,7 +90,7 @@ module receive_tb;
     logic              realign = 1'b0;
 
     adc_frontend dut (
-        .clk_core(clk_core), .rst_core(rst_core), .rst_converter({4{rst_core}}), .clk_word(clk_word), .eclk(eclk), .rst_word(rst_word),
+        .clk_core(clk_core), .rst_core(rst_core), .rst_converter({4{rst_core}}), .rst_serial(rst_core), .clk_word(clk_word), .eclk(eclk), .rst_word(rst_word),
         .lane(lane), .frame(fco), .sample_valid(sample_valid), .samples(samples),
         .sample_index(sample_index), .receive_ok(receive_ok), .converter_fault(converter_fault),
         .realign(realign), .conv_sclk(conv_sclk), .conv_sdio(conv_sdio), .conv_csb(conv_csb)

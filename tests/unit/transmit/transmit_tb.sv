@@ -136,13 +136,13 @@ module transmit_tb;
     );
 
     transmit_sequencer dut (
-        .clk_core(clk_core), .rst_core(rst_processing),
+        .clk_core(clk_core), .rst_core(rst_processing), .rst_core_edge({2{rst_processing}}),
         .command_valid(command_valid), .command_transmit(command_transmit), .command_idle(command_idle),
         .answer_valid(answer_valid), .answer_fired(answer_fired), .transmit_ready(transmit_ready),
         .transmit_stopped(transmit_stopped), .permit(permit), .pulse_length(pulse_length),
         .mux_settle(mux_settle), .table_we(table_we), .table_id(table_id), .table_address(table_address),
         .table_data(table_data),
-        .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_tx_edge({2{rst_tx}}), .pulser_d(pulser_d), .hvmux_clk(hvmux_clk),
+        .clk_tx(clk_tx), .rst_tx(rst_tx), .rst_tx_permit(rst_tx), .rst_tx_edge({2{rst_tx}}), .pulser_d(pulser_d), .hvmux_clk(hvmux_clk),
         .hvmux_data(hvmux_data), .hvmux_latch(hvmux_latch), .hvmux_clear_n(hvmux_clear_n)
     );
 
