@@ -464,11 +464,11 @@ transmit command       ``clk_core``, its processing leaf,      ``clk_tx``, ``rst
 (``transmit_link``)    ready is ``transmit_ready``             the request and the sequence            answered refused in the cycle after its preparation
                                                                                                        ends, and one waiting for its answer is answered
                                                                                                        refused in the cycle after ready falls.
-register request       ``clk_usb``, ``rst_usb``                ``clk_core``, ``rst_core``              With ``rst_core``, a request taken on the USB side is
-(``register_link``)                                                                                    answered with status 3 in the cycle after ready
+register request       ``clk_usb``, its leaf                   ``clk_core``, ``rst_core``              With ``rst_core``, a request taken on the USB side is
+(``register_link``)    ``usb_registers_leaf``                                                          answered with status 3 in the cycle after ready
                                                                                                        falls.
-bridge line records    ``clk_stream``, ``rst_stream``,         ``clk_usb``, ``rst_usb``, ready is      A byte written is lost with the FIFO. On the read
-(``cdc_fifo``)         ready with the FIFO not full is         ``line_ready`` of the record sender     side the FIFO shows no entry as soon as the reset
+bridge line records    ``clk_stream``, ``rst_stream``,         ``clk_usb``, the bridge's leaf, ready   A byte written is lost with the FIFO. On the read
+(``cdc_fifo``)         ready with the FIFO not full is         is ``line_ready`` of the record sender  side the FIFO shows no entry as soon as the reset
                        ``rec_ready``                                                                   asserts, the byte held ahead of the sender can still
                                                                                                        be sent in that cycle, and the open record is padded
                                                                                                        from the next one.

@@ -23,7 +23,8 @@ units' delay bus latches in distributed RAM, made after its RTL by a reader
 who had no part in it. Rows 56 to 60 come from a review of the timing changes
 of run p24 (pipeline registers, register trees and reset leaves in every unit
 that the endpoint timing of run p23 named), also made after their RTL by a
-reader who had no part in them.
+reader who had no part in them. Rows 61 to 64 come from the review of the
+second round (commits 428473a and 2346023), made the same way.
 Status is that of the commit the README names.
 
 .. list-table::
@@ -556,8 +557,10 @@ Status is that of the commit the README names.
        ``pair_start``. Behaviour was unchanged, but one register then drove
        both places.
      - minor
-     - The originals are kept as well.
-     - Synthesis of run p25; unit and top-level benches passed.
+     - The originals are kept as well, and the combine stage's copies now
+       also take their converter's reset leaf.
+     - The transmit link synthesized alone keeps ``pending`` and its copy as
+       two registers; unit and top-level benches passed.
    * - 58
      - The clock and reset plan, the control note and code comments still
        gave ``clk_tx`` one reset stage, one copy level of the sequence and
@@ -581,3 +584,36 @@ Status is that of the commit the README names.
        two to three oscillator periods later, far inside one PRI, and the
        front end faults a converter whose frame lock or activity suffers.
      - Review only.
+   * - 61
+     - The sequence now reads the permit through a register of its own, so a
+       rise of ``hvmux_clk`` or ``hvmux_latch`` due in the cycle the
+       synchronized permit falls is still issued; at the latch slot of a
+       complete pattern this gives a latch pulse of one ``clk_tx`` cycle
+       after the permit was seen low. The pulser gate takes the synchronizer
+       directly and is closed.
+     - minor
+     - Accepted and written in the control note (Stopping). Runt latch pulses
+       from a permit falling inside the latch window existed before.
+     - Directed simulation of the sequencer and link, permit swept across a
+       command; the transmit bench's permit-to-pin bounds passed.
+   * - 62
+     - At ``MUX_HALF_PERIOD`` 2 the first mux bit now has no spare cycle
+       (fields loaded a cycle after accept); at 1 it is wrong, as it was
+       before the change.
+     - minor
+     - The top level uses 2. No check stops a smaller value.
+     - Review only.
+   * - 63
+     - The specification, the control note and the crossing reset table still
+       described the enable as the synchronized permit in its I/O register,
+       one permit synchronizer and ``rst_usb`` on the register crossing.
+     - minor
+     - Corrected.
+     - Review only.
+   * - 64
+     - A permit falling on the same edge as a request is now answered fired
+       instead of refused, with no clock, latch or pulse.
+     - minor
+     - Written in the control note; the line control sees the permit fall
+       first and marks the line invalid whatever the answer.
+     - Transmit bench (87 fired, 19 refused), passed.

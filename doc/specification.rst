@@ -244,10 +244,10 @@ no fault bit set, and the bridge is not stalled. These clear it:
 - a bridge that accepts no byte for ``STALL_LIMIT`` core cycles
 
 The permit crosses to ``clk_tx`` through a two-flop synchronizer. When it
-falls the sequencer abandons a transmit at once and never latches a partly
-shifted mux pattern, a gate register forces the 64 pulser register inputs low,
-and the I/O registers follow on the next edge. The driver enable is the
-synchronized permit in its own I/O register. From the permit register's edge to
+falls the sequencer abandons a transmit one cycle later and never latches a
+partly shifted mux pattern, a gate register forces the 64 pulser register
+inputs low, and the I/O registers follow on the next edge. The driver enable
+is the synchronized permit behind one more register, in its own I/O register. From the permit register's edge to
 every pulser off takes at most seven ``clk_tx`` cycles (43.75 ns), up to three
 for the synchronizer and one each for the gate in the edge relay, its copy for
 the channel group, the register input and the I/O register.

@@ -237,7 +237,10 @@ register is low. The gate registers of the edge relays fall at once, followed
 one cycle later by their copies beside the channel groups. The sequence returns
 to idle and ``hvmux_clk`` and ``hvmux_latch`` go low at the same time for a low
 ready register, and one cycle later for a low permit, which the sequence reads
-through its own register. In
+through its own register. A rise of ``hvmux_clk`` or ``hvmux_latch`` due in
+that cycle is still issued, so a permit falling at the latch slot of a complete
+pattern can give a latch pulse of one ``clk_tx`` cycle while the pulser gate is
+already closed. In
 ``rst_tx`` every pulser register and ``hvmux_clear_n`` are cleared
 asynchronously.
 
@@ -248,7 +251,9 @@ The permit is a register on ``clk_core``::
 
     permit = imaging_enable and receive_ok and (converter_fault = 0) and not stall
 
-It reaches ``clk_tx`` as a level through a two-stage synchronizer.
+A second register with the same input, ``permit_transmit``, sits beside the
+transmit sequencer and feeds both of its two-stage synchronizers into
+``clk_tx``, the sequencer's and the driver enable's.
 
 The bridge progress toggle changes on every byte the bridge accepts and is
 synchronized into ``clk_core``. Every change loads the stall counter with
