@@ -67,7 +67,7 @@ Region               Cells                                       Area
 ``table0`` to 15     phasor table shared by channels ``c`` and   the two channel unit regions
                      ``c + 3`` (the last by 30 and 31)           together
 ``centre``           pixel scheduler and delay unit              X = 66 to 85, Y = 20 to 77
-``crossing0`` to 12  crossing sources and first stages, one      boxes of 7 to 10 tiles a side
+``crossing0`` to 11  crossing sources and first stages, one      boxes of 7 to 10 tiles a side
                      region each, listed below
 ===================  ==========================================  =================================
 
@@ -75,9 +75,12 @@ The crossing regions hold each level synchronizer's first stage beside its
 source and each reset synchronizer near the sources of its reset, which the
 crossing bounds of the timing note require:
 
-- the lock synchronizers of the system, memory and converter D PLLs in a box
-  at their PLL's corner (X = 2 to 8, Y = 2 to 8; X = 2 to 9, Y = 86 to 93;
-  X = 116 to 124, Y = 2 to 9);
+- the lock synchronizers of the memory and converter D PLLs in a box at their
+  PLL's corner (X = 2 to 9, Y = 86 to 93; X = 116 to 124, Y = 2 to 9). With a
+  box for the system PLL's as well (X = 2 to 8, Y = 2 to 8, inside the region
+  of channel 0), strict legalisation finished on no seed within 17 minutes in
+  the first attempt of run p25; without it, it finished on seeds 1 and 4 and
+  not on seed 2 within 30 minutes;
 - the watchdog's trip, the power-on flag and the reset synchronizers of
   ``rst_core``, the core processing, ``clk_tx`` and the four word clocks,
   which every system reset passes, in one box below the centre (X = 66 to 75,

@@ -86,16 +86,16 @@ TABLE_PAIRS = [(3 * t + k, 3 * t + k + 3) for t in (0, 2, 4, 6, 8) for k in rang
 WORD_BOXES = [(1, 46, 6, 87), (120, 16, 125, 45), (120, 46, 125, 87), (120, 14, 125, 92)]
 # Crossing sources and first stages, part "crossing". A level synchronizer's first stage must sit
 # beside its source, and a reset synchronizer within one period of every source of its reset
-# (specification, Timing, section Clock crossings). The three PLL lock synchronizers go to their
-# PLL's corner. The watchdog trip and the power-on flag, the sources of every system
+# (specification, Timing, section Clock crossings). The memory and converter D lock synchronizers
+# go to their PLL's corner. With a box for the system PLL's as well, whose corner lies inside the
+# region of channel 0, strict legalisation finished on no seed of the first attempt of run p25. The watchdog trip and the power-on flag, the sources of every system
 # reset, go below the centre with the synchronizers they reset, where the register file that holds
 # the reset bits also sits. Each entry is a region of its own, so each holds one control set.
 RESET_BOX = (66, 78, 75, 86)
 # The permit's copy for the transmit side goes beside the transmit sequencer, whose place in runs
 # p23 and p24 was near (76, 14), and draws both permit synchronizers to it.
 PERMIT_BOX = (70, 8, 80, 16)
-CROSSING_CELLS = [("pulser_watchdog.lock_cross.chain", (2, 2, 8, 8)),
-                  ("resets.mem_lock_cross.chain", (2, 86, 9, 93)),
+CROSSING_CELLS = [("resets.mem_lock_cross.chain", (2, 86, 9, 93)),
                   ("resets.d_lock_cross.chain", (116, 2, 124, 9)),
                   ("pulser_watchdog.tripped", RESET_BOX),
                   ("resets.power_on_done", RESET_BOX),
