@@ -510,8 +510,9 @@ Status is that of the commit the README names.
        register and the copy carries that entry alone. The units write it
        without a selector, and only their write address is encoded from the
        load bits, after the copy's own register beside the unit.
-     - Beamformer and channel unit benches, passed. Not yet routed; the
-       finding came from routed run p23 of ``runs/full-pnr``.
+     - Beamformer and channel unit benches, passed. Routed in runs p24 and
+       p25 of ``runs/full-pnr``: no copy-to-unit endpoint fails on either
+       routed seed of p25.
    * - 53
      - The Reset section said that only ``table_address`` keeps stale latch
        contents; an idle unit also reloads its multiplier operands and
