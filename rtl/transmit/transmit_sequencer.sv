@@ -204,6 +204,7 @@ module transmit_sequencer #(
     state_t      state;
     logic        enable;
     logic [15:0] settle_count;
+    logic        settle_last;              // settle_count is zero, registered a cycle ahead
     logic [7:0]  slot;
     logic [PHASE_WIDTH-1:0] phase;
     logic        slot_start;
@@ -220,6 +221,7 @@ module transmit_sequencer #(
     // Transmit settings, loaded one cycle after the request is accepted
     logic        copy;
     logic [15:0] settle_length;
+    logic        settle_zero;              // settle_length is zero
     logic        window_long;              // pulse length of two steps or more
     logic [5:0]  last_index;               // pulse length less one
     logic        length_nonzero;
@@ -235,6 +237,7 @@ module transmit_sequencer #(
         if (rst_tx) begin
             state          <= IDLE;
             settle_count   <= '0;
+            settle_last    <= 1'b0;
             slot           <= '0;
             bit_slot       <= 1'b0;
             phase          <= '0;
@@ -294,13 +297,17 @@ module transmit_sequencer #(
                     // The channels compare step four cycles late, so it must already be zero
                     // when a one-cycle settle begins.
                     settle_count <= settle_length;
+                    settle_last  <= settle_zero;
                     step         <= '0;
                 end
 
+                // The end of the settle is decided a cycle ahead, because the counter lands
+                // beside the held settings, far from the sequence.
                 SETTLE: begin
                     settle_count <= settle_count - 1'b1;
+                    settle_last  <= settle_count == 16'd1;
                     step         <= '0;
-                    if (settle_count == '0) begin
+                    if (settle_last) begin
                         state  <= FIRE;
                         firing <= 1'b1;
                         step   <= 12'd1;
@@ -344,6 +351,7 @@ module transmit_sequencer #(
         if (rst_tx) begin
             copy           <= 1'b0;
             settle_length  <= '0;
+            settle_zero    <= 1'b1;
             length_nonzero <= 1'b0;
             window_long    <= 1'b0;
             last_index     <= '0;
@@ -351,6 +359,7 @@ module transmit_sequencer #(
             copy <= accept;
             if (copy) begin
                 settle_length  <= mux_settle;
+                settle_zero    <= mux_settle == '0;
                 length_nonzero <= pulse_length != '0;
                 window_long    <= pulse_length >= 7'd2;
                 last_index     <= pulse_length > 7'd64 ? 6'd63 : 6'(pulse_length - 7'd1);
