@@ -91,33 +91,13 @@ module adc_frontend #(
         end
 
         for (genvar g = 0; g < 2; g++) begin : lane_leaf
-            // verilator lint_off PROCASSINIT
-            (* keep *) logic held = 1'b1;
-            // verilator lint_on PROCASSINIT
-
-            (* keep *)
-            always_ff @(posedge clk_word[c] or posedge rst_word[c]) begin
-                if (rst_word[c]) held <= 1'b1;
-                else             held <= 1'b0;
-            end
-
-            assign rst_lane_leaf[g] = held;
+            reset_stage stage (.clk(clk_word[c]), .rst_in(rst_word[c]), .rst_out(rst_lane_leaf[g]));
         end
 
         // The lane word registers feed the FIFO and can sit far from their lanes, so each half takes
         // one more copy of the stage.
         for (genvar g = 0; g < 2; g++) begin : capture_leaf
-            // verilator lint_off PROCASSINIT
-            (* keep *) logic held = 1'b1;
-            // verilator lint_on PROCASSINIT
-
-            (* keep *)
-            always_ff @(posedge clk_word[c] or posedge rst_word[c]) begin
-                if (rst_word[c]) held <= 1'b1;
-                else             held <= 1'b0;
-            end
-
-            assign rst_capture_leaf[g] = held;
+            reset_stage stage (.clk(clk_word[c]), .rst_in(rst_word[c]), .rst_out(rst_capture_leaf[g]));
         end
 
         crossing_reset control_reset (
