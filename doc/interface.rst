@@ -60,7 +60,7 @@ written twice or lost when the bridge fills.
   writes one byte per cycle while the bridge takes them, and both return high
   together when the queue empties, when ``usb_txe_n`` was high at the previous
   edge, or once the burst has written 64 bytes, at an edge where host data is
-  waiting.
+  waiting and the receive queue has at least four free places.
 - Turnaround: one idle cycle separates the end of a write (bus released) from
   ``usb_oe_n`` low, and the end of a read (``usb_oe_n`` high) from the FPGA
   driving the bus. A read is started first when both directions are waiting.

@@ -120,6 +120,14 @@ waits until all four converters are aligned, or at most 4096 cycles (34.1 us).
 From then on every converter must stay locked, and one that is not is faulted.
 Normal mode is written in both cases.
 
+Converter D's word domain is held in reset while its PLL is out of lock. The
+PLL's lock time is taken as 15 ms, an assumed figure: the device family data
+sheet (section *sysCLOCK PLL Timing*) was not at hand to confirm it. That is
+far longer than the 34.1 us limit. A converter whose word domain is in reset
+at ``REQUEST`` takes its request when the reset ends, if that is within the
+limit. A converter not aligned at the limit is faulted, and the host realigns
+it with ``CONTROL`` bit 1.
+
 The word domain compares the nine words in the cycle in which they are complete
 (phase 0), combines the lane results in the next cycle and judges them in the
 one after. A new offset or lane position therefore takes effect before the
