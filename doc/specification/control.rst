@@ -249,7 +249,11 @@ Interlock
 
 The permit is a register on ``clk_core``::
 
-    permit = imaging_enable and receive_ok and (converter_fault = 0) and not stall
+    permit = imaging_enable and receive_ok and not stall
+
+``receive_ok`` is a register of the front end's combiner that is low whenever
+a ``converter_fault`` bit is set (receive note, *Faults*), so neither the
+permit nor the line controller reads the fault bits themselves.
 
 A second register with the same input, ``permit_transmit``, sits beside the
 transmit sequencer and feeds both of its two-stage synchronizers into

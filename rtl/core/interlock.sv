@@ -5,8 +5,7 @@ module interlock #(
     input  logic        clk_core,
     input  logic        rst_core,          // asynchronous, register domain
     input  logic        imaging_enable,
-    input  logic        receive_ok,
-    input  logic [3:0]  converter_fault,
+    input  logic        receive_ok,        // low while any converter fault bit is set
     input  logic        bridge_progress,   // toggle from clk_usb, one change per accepted byte
     input  logic [31:0] stall_limit,       // clk_core cycles
     output logic        permit,
@@ -52,7 +51,7 @@ module interlock #(
     // are kept, or synthesis merges them.
     logic permit_next;
 
-    assign permit_next = imaging_enable && receive_ok && converter_fault == '0 && !stall;
+    assign permit_next = imaging_enable && receive_ok && !stall;
 
     (* keep *)
     always_ff @(posedge clk_core or posedge rst_core) begin

@@ -309,7 +309,7 @@ module veritate_top (
 
     interlock fire_interlock (
         .clk_core, .rst_core,
-        .imaging_enable, .receive_ok, .converter_fault, .bridge_progress, .stall_limit,
+        .imaging_enable, .receive_ok, .bridge_progress, .stall_limit,
         .permit, .permit_transmit, .stall, .stall_event
     );
 
@@ -324,7 +324,7 @@ module veritate_top (
     line_control lines (
         .clk_core, .rst_core(rst_lines),
         .n_transmits, .pri, .n_pixels,
-        .permit, .receive_ok, .converter_fault, .sample_valid, .sample_index,
+        .permit, .receive_ok, .sample_valid, .sample_index,
         .line_busy, .transmit_ready,
         .command_valid, .command_transmit, .command_idle, .answer_valid, .answer_fired,
         .line_start, .line_base, .line_transmit, .line_invalid, .pixel_count,

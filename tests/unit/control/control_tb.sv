@@ -145,7 +145,7 @@ module control_tb;
 
     interlock safety (
         .clk_core(clk_core), .rst_core(rst_power), .imaging_enable(imaging_enable),
-        .receive_ok(receive_ok), .converter_fault(converter_fault), .bridge_progress(bridge_progress),
+        .receive_ok(receive_ok), .bridge_progress(bridge_progress),
         .stall_limit(stall_limit), .permit(permit), .permit_transmit(permit_transmit), .stall(stall),
         .stall_event(stall_event)
     );
@@ -153,7 +153,7 @@ module control_tb;
     line_control lines (
         .clk_core(clk_core), .rst_core(rst_processing),
         .n_transmits(n_transmits), .pri(pri), .n_pixels(n_pixels),
-        .permit(permit), .receive_ok(receive_ok), .converter_fault(converter_fault),
+        .permit(permit), .receive_ok(receive_ok),
         .sample_valid(sample_valid), .sample_index(sample_index), .line_busy(line_busy),
         .transmit_ready(transmit_ready),
         .command_valid(command_valid), .command_transmit(command_transmit), .command_idle(command_idle),
