@@ -257,7 +257,11 @@ permit nor the line controller reads the fault bits themselves.
 
 A second register with the same input, ``permit_transmit``, sits beside the
 transmit sequencer and feeds both of its two-stage synchronizers into
-``clk_tx``, the sequencer's and the driver enable's.
+``clk_tx``, the sequencer's and the driver enable's. A third,
+``permit_lines``, feeds the line controller, so that the route from the
+interlock to the command decision is not shared with the register file's
+reads of ``permit``. The control bench checks in every cycle that both
+copies equal ``permit``.
 
 The bridge progress toggle changes on every byte the bridge accepts and is
 synchronized into ``clk_core``. Every change loads the stall counter with
