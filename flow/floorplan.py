@@ -150,12 +150,15 @@ def table_box(pair):
             max(first[2], second[2]), max(first[3], second[3]))
 
 
-# FLOORPLAN_PARTS picks the kinds of region, FLOORPLAN=none turns the floorplan off.
+# FLOORPLAN_PARTS picks the kinds of region, FLOORPLAN=none turns the floorplan off. Part "pin",
+# which is off, places the flip-flops of each crossing entry on fixed sites in one tile of its box
+# instead of holding the entry in a region of that box as part "crossing" does (floorplan note,
+# Other regions).
 PARTS = os.environ.get("FLOORPLAN_PARTS", "channel,table,triple,centre,crossing").split(",")
 
 
 def region_of(name):
-    if "crossing" in PARTS:
+    if "crossing" in PARTS or "pin" in PARTS:
         for index, (prefix, _) in enumerate(CROSSING_CELLS):
             if name.startswith(prefix):
                 return "crossing%d" % index
@@ -261,6 +264,56 @@ if os.environ.get("FLOORPLAN", "units") != "none":
                 freed += len(names)
     print("floorplan: %d flip-flops outside the main control set of their region left free" % freed)
 
+    # The strict legaliser takes a cell that finds no free legal site by ripping up one other cell
+    # at a time, so a flip-flop whose small box has a flip-flop of another control set in every tile
+    # can never be placed. Each crossing entry's flip-flops are therefore bound before placement to
+    # one tile of their box that holds nothing yet, nearest the box's middle. The static placer
+    # treats a bound cell as placed and leaves it out of legalisation; only flip-flops of the same
+    # control set can join it in that tile. The binding is weak; with user strength nextpnr stopped
+    # on an assertion in the annealing refinement after legalisation (run p28).
+    pinned = {}
+    if "pin" in PARTS:
+        sites = {}
+        for bel in ctx.getBels():
+            if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+                loc = ctx.getBelLocation(bel)
+                sites.setdefault((loc.x, loc.y), []).append((loc.z, bel))
+        used = set()
+        for index, (prefix, area) in enumerate(CROSSING_CELLS):
+            cells = sorted(name for name in assigned
+                           if assigned[name] == "crossing%d" % index and str(ctx.cells[name].type) == "TRELLIS_FF")
+            if not cells:
+                raise RuntimeError("floorplan: no flip-flop named %s to pin" % prefix)
+            x0, y0, x1, y1 = area
+            middle = ((x0 + x1) / 2.0, (y0 + y1) / 2.0)
+            tiles = sorted((tile for tile in sites
+                            if x0 <= tile[0] <= x1 and y0 <= tile[1] <= y1 and tile not in used
+                            and all(ctx.checkBelAvail(bel) for _, bel in sites[tile])),
+                           key=lambda tile: (abs(tile[0] - middle[0]) + abs(tile[1] - middle[1]), tile))
+            for tile in tiles:
+                bound = []
+                for _, bel in sorted(sites[tile], key=lambda site: site[0]):
+                    if len(bound) == len(cells):
+                        break
+                    cell = ctx.cells[cells[len(bound)]]
+                    ctx.bindBel(bel, cell, STRENGTH_WEAK)
+                    if ctx.isBelLocationValid(bel, False):
+                        bound.append(bel)
+                    else:
+                        ctx.unbindBel(bel)
+                if len(bound) == len(cells):
+                    used.add(tile)
+                    break
+                for bel in bound:
+                    ctx.unbindBel(bel)
+            else:
+                raise RuntimeError("floorplan: no free tile in %s for the flip-flops of %s" % (area, prefix))
+            # The entry's other cells (the clock enable gates of two of them) are left to the placer,
+            # which puts them beside the pinned flip-flops they feed.
+            for name in [name for name in assigned if assigned[name] == "crossing%d" % index]:
+                del assigned[name]
+            pinned["crossing%d" % index] = (tile, len(cells))
+
     # The packer splits long carry chains with cells of its own, which must share the region of
     # the chain.
     for name, cell in ctx.cells:
@@ -285,6 +338,8 @@ if os.environ.get("FLOORPLAN", "units") != "none":
     expected = []
     for kind, count in (("channel", 32), ("table", 16), ("triple", 11), ("word", 4), ("pulser", 2), ("edge", 2),
                         ("leaf", 11), ("bus", 6), ("crossing", len(CROSSING_CELLS))):
+        if kind == "crossing" and "pin" in PARTS:
+            continue
         if kind in PARTS or (kind == "edge" and "tree" in PARTS) or (kind == "word" and "wordlogic" in PARTS):
             expected += ["%s%d" % (kind, index) for index in range(count)]
     if "centre" in PARTS:
@@ -294,3 +349,6 @@ if os.environ.get("FLOORPLAN", "units") != "none":
             raise RuntimeError("floorplan: region %s has no cells" % region)
     for region in sorted(counts):
         print("floorplan: %s at %s holds %d cells" % (region, bounds(region), counts[region]))
+    for region in sorted(pinned):
+        tile, count = pinned[region]
+        print("floorplan: %s pins %d flip-flops in tile X%d/Y%d" % (region, count, tile[0], tile[1]))
