@@ -280,8 +280,9 @@ if os.environ.get("FLOORPLAN", "units") != "none":
                 sites.setdefault((loc.x, loc.y), []).append((loc.z, bel))
         used = set()
         for index, (prefix, area) in enumerate(CROSSING_CELLS):
-            cells = sorted(name for name in assigned
-                           if assigned[name] == "crossing%d" % index and str(ctx.cells[name].type) == "TRELLIS_FF")
+            region = "crossing%d" % index
+            members = [name for name in assigned if assigned[name] == region]
+            cells = sorted(name for name in members if str(ctx.cells[name].type) == "TRELLIS_FF")
             if not cells:
                 raise RuntimeError("floorplan: no flip-flop named %s to pin" % prefix)
             x0, y0, x1, y1 = area
@@ -310,9 +311,9 @@ if os.environ.get("FLOORPLAN", "units") != "none":
                 raise RuntimeError("floorplan: no free tile in %s for the flip-flops of %s" % (area, prefix))
             # The entry's other cells (the clock enable gates of two of them) are left to the placer,
             # which puts them beside the pinned flip-flops they feed.
-            for name in [name for name in assigned if assigned[name] == "crossing%d" % index]:
+            for name in members:
                 del assigned[name]
-            pinned["crossing%d" % index] = (tile, len(cells))
+            pinned[region] = (tile, len(cells))
 
     # The packer splits long carry chains with cells of its own, which must share the region of
     # the chain.
