@@ -226,8 +226,9 @@ seen the release.
      - request write flag, address and data held with the request
      - held data
      - ``bridge.registers.request_cross.chain[0]``, from
-       ``bridge.registers.held_write``, ``bridge.registers.held_address`` and
-       ``bridge.registers.held_data``
+       ``bridge.registers.held_write``, ``bridge.registers.held_data``,
+       ``fire_interlock.stall_LUT4_B_Z_TRELLIS_FF_Q_1_DI_LUT4_Z_D*`` and
+       ``register_file.pending_LUT4_A_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_DI_LUT4_Z_B*``
    * - ``clk_core``
      - ``clk_usb``
      - register acknowledge, four-phase

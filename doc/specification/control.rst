@@ -249,19 +249,11 @@ Interlock
 
 The permit is a register on ``clk_core``::
 
-    permit = imaging_enable and receive_ok and not stall
-
-``receive_ok`` is a register of the front end's combiner that is low whenever
-a ``converter_fault`` bit is set (receive note, *Faults*), so neither the
-permit nor the line controller reads the fault bits themselves.
+    permit = imaging_enable and receive_ok and (converter_fault = 0) and not stall
 
 A second register with the same input, ``permit_transmit``, sits beside the
 transmit sequencer and feeds both of its two-stage synchronizers into
-``clk_tx``, the sequencer's and the driver enable's. A third,
-``permit_lines``, feeds the line controller, so that the route from the
-interlock to the command decision is not shared with the register file's
-reads of ``permit``. The control bench checks in every cycle that both
-copies equal ``permit``.
+``clk_tx``, the sequencer's and the driver enable's.
 
 The bridge progress toggle changes on every byte the bridge accepts and is
 synchronized into ``clk_core``. Every change loads the stall counter with

@@ -289,11 +289,8 @@ Faults
 A fault sets its bit of ``converter_fault``. The bit holds until the next
 pairing starts, which clears all four, and a cause that is still present sets
 its bit again in the next cycle. ``receive_ok`` is high only while the
-converters are paired and no bit is set. It is a register loaded from the
-same next values as the fault bits, so it falls in the cycle in which the
-first bit rises, and an assertion checks that it never differs. The core
-decides when to assert ``realign``, and a fault requests realignment only
-through the fault bits.
+converters are paired and no bit is set. The core decides when to assert
+``realign``, and a fault requests realignment only through the fault bits.
 
 =====================================  ============================================================
 Cause                                  Rule and bound

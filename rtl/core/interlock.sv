@@ -5,12 +5,12 @@ module interlock #(
     input  logic        clk_core,
     input  logic        rst_core,          // asynchronous, register domain
     input  logic        imaging_enable,
-    input  logic        receive_ok,        // low while any converter fault bit is set
+    input  logic        receive_ok,
+    input  logic [3:0]  converter_fault,
     input  logic        bridge_progress,   // toggle from clk_usb, one change per accepted byte
     input  logic [31:0] stall_limit,       // clk_core cycles
     output logic        permit,
     output logic        permit_transmit,   // the same, for the transmit side's synchronizers
-    output logic        permit_lines,      // the same, for the line controller
     output logic        stall,
     output logic        stall_event        // pulse when a stall begins
 );
@@ -48,11 +48,11 @@ module interlock #(
 
     // PERMIT
     // A second register with the same input feeds the transmit side, so that the floorplan can hold
-    // it beside both synchronizers, and a third feeds the line controller, whose command decision
-    // it enters, while permit serves the register file. All three are kept, or synthesis merges them.
+    // it beside both synchronizers while permit serves the register file and the line control. Both
+    // are kept, or synthesis merges them.
     logic permit_next;
 
-    assign permit_next = imaging_enable && receive_ok && !stall;
+    assign permit_next = imaging_enable && receive_ok && converter_fault == '0 && !stall;
 
     (* keep *)
     always_ff @(posedge clk_core or posedge rst_core) begin
@@ -64,11 +64,5 @@ module interlock #(
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) permit_transmit <= 1'b0;
         else          permit_transmit <= permit_next;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk_core or posedge rst_core) begin
-        if (rst_core) permit_lines <= 1'b0;
-        else          permit_lines <= permit_next;
     end
 endmodule

@@ -10,7 +10,8 @@ module line_control (
 
     // CONDITIONS
     input  logic        permit,
-    input  logic        receive_ok,        // low while any converter fault bit is set
+    input  logic        receive_ok,
+    input  logic [3:0]  converter_fault,
     input  logic        sample_valid,
     input  logic [31:0] sample_index,
     input  logic        line_busy,
@@ -75,7 +76,7 @@ module line_control (
     assign tick          = sample_valid && sample_index[3:0] == 4'd0;
     assign elapsed_now   = elapsed == 16'hFFFF ? elapsed : elapsed + 1'b1;
     assign line_done     = !busy_seen && guard_over;
-    assign receive_fault = !receive_ok;
+    assign receive_fault = !receive_ok || converter_fault != '0;
     assign fault         = !permit || receive_fault || !transmit_ready;
     assign running       = frame_open;
     assign line_begin    = state == IDLE && !fault && tick && pri_done && line_done && command_idle;

@@ -603,32 +603,19 @@ module adc_combine #(
     // FAULTS
     // Faults hold through the alignment sequence and are cleared when pairing
     // starts, so a cause that is still present sets its bit again.
-    // receive_ok is registered from the same next values as running and the fault bits, so it
-    // equals running with no fault bit set in every cycle, and its users need no fault bit.
     logic running;
-    logic running_next;
-
-    assign running_next = !clear && !pair_start && (state == RUN || (state == FLUSH && read_strobe));
 
     (* keep *)
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             running         <= 1'b0;
-            receive_ok      <= 1'b0;
             converter_fault <= '0;
         end else begin
-            running    <= running_next;
-            receive_ok <= running_next && converter_fault == 4'h0 && fault_event == 4'h0;
+            running <= !clear && !pair_start && (state == RUN || (state == FLUSH && read_strobe));
             if (pair_start) converter_fault <= '0;
             else            converter_fault <= converter_fault | fault_event;
         end
     end
 
-`ifndef SYNTHESIS
-    always_ff @(posedge clk_core) begin
-        if (!rst_core)
-            assert (receive_ok == (running && converter_fault == 4'h0))
-                else $error("receive_ok differs from running with no fault bit set");
-    end
-`endif
+    assign receive_ok = running && (converter_fault == 4'h0);
 endmodule

@@ -233,7 +233,7 @@ module veritate_top (
     logic [3:0]  table_id;
     logic [11:0] table_address;
     logic [31:0] table_data;
-    logic        permit, permit_transmit, permit_lines, stall, stall_event;
+    logic        permit, permit_transmit, stall, stall_event;
     logic        transmit_ready, transmit_stopped, running;
     logic [15:0] frame_number;
     logic        frame_start, frame_end, frame_incomplete;
@@ -309,8 +309,8 @@ module veritate_top (
 
     interlock fire_interlock (
         .clk_core, .rst_core,
-        .imaging_enable, .receive_ok, .bridge_progress, .stall_limit,
-        .permit, .permit_transmit, .permit_lines, .stall, .stall_event
+        .imaging_enable, .receive_ok, .converter_fault, .bridge_progress, .stall_limit,
+        .permit, .permit_transmit, .stall, .stall_event
     );
 
     // LINE CONTROL
@@ -324,7 +324,7 @@ module veritate_top (
     line_control lines (
         .clk_core, .rst_core(rst_lines),
         .n_transmits, .pri, .n_pixels,
-        .permit(permit_lines), .receive_ok, .sample_valid, .sample_index,
+        .permit, .receive_ok, .converter_fault, .sample_valid, .sample_index,
         .line_busy, .transmit_ready,
         .command_valid, .command_transmit, .command_idle, .answer_valid, .answer_fired,
         .line_start, .line_base, .line_transmit, .line_invalid, .pixel_count,

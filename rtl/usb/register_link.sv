@@ -28,9 +28,7 @@ module register_link (
     logic reset_usb, reset_core, ready_usb, ready_core;
     logic request_level, acknowledge_level;
     logic held_write;
-    // Kept, so that its flip-flops keep this name, which the crossing table names, rather than one
-    // made from the register file's decode.
-    (* keep *) logic [15:0] held_address;
+    logic [15:0] held_address;
     logic [31:0] held_data;
     logic [7:0]  answer_status;
     logic [31:0] answer_data;

@@ -99,7 +99,7 @@ module control_tb;
     logic [31:0] table_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    logic        permit, permit_transmit, permit_lines, stall, stall_event;
+    logic        permit, permit_transmit, stall, stall_event;
     logic        receive_ok = 1'b1;
     logic [3:0]  converter_fault = 4'h0;
     logic        bridge_progress = 1'b0;
@@ -145,16 +145,15 @@ module control_tb;
 
     interlock safety (
         .clk_core(clk_core), .rst_core(rst_power), .imaging_enable(imaging_enable),
-        .receive_ok(receive_ok), .bridge_progress(bridge_progress),
-        .stall_limit(stall_limit), .permit(permit), .permit_transmit(permit_transmit), .permit_lines(permit_lines),
-        .stall(stall),
+        .receive_ok(receive_ok), .converter_fault(converter_fault), .bridge_progress(bridge_progress),
+        .stall_limit(stall_limit), .permit(permit), .permit_transmit(permit_transmit), .stall(stall),
         .stall_event(stall_event)
     );
 
     line_control lines (
         .clk_core(clk_core), .rst_core(rst_processing),
         .n_transmits(n_transmits), .pri(pri), .n_pixels(n_pixels),
-        .permit(permit_lines), .receive_ok(receive_ok),
+        .permit(permit), .receive_ok(receive_ok), .converter_fault(converter_fault),
         .sample_valid(sample_valid), .sample_index(sample_index), .line_busy(line_busy),
         .transmit_ready(transmit_ready),
         .command_valid(command_valid), .command_transmit(command_transmit), .command_idle(command_idle),
@@ -304,7 +303,6 @@ module control_tb;
 
     // The transmit side's copy of the permit
     always @(negedge clk_core) rule("permit_transmit equal to permit", permit_transmit == permit);
-    always @(negedge clk_core) rule("permit_lines equal to permit", permit_lines == permit);
 
     always @(negedge clk_core) begin
         bit command_now;
