@@ -65,7 +65,7 @@ faults:
 pnr: synth
 	for seed in $(SEEDS); do \
 	    mkdir -p $(BUILD)/pnr/seed$$seed; \
-	    (TOP=$(TOP) BUILD=$(BUILD)/pnr/seed$$seed SEED=$$seed sh flow/pnr_full.sh) & \
+	    (TOP=$(TOP) JSON=$(BUILD)/synth/$(TOP).json BUILD=$(BUILD)/pnr/seed$$seed SEED=$$seed sh flow/pnr_full.sh) & \
 	done; wait
 	$(PYTHON) flow/timing_summary.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 
