@@ -90,22 +90,23 @@ crossing bounds of the timing note require:
 
 Each is a region of its own, so the rule of one control set per region below
 holds, and strict legalisation finished on every seed of run p24 with them.
-On the netlist of run p28 it did not finish within 50 minutes on any of seeds
-1 to 4. nextpnr's strict legaliser places a cell that finds no free legal site
-by ripping up one other cell at a time and testing the tile again, so a
-flip-flop whose small box has a flip-flop of another control set in every
-tile cannot be placed until the legaliser's rare random rip-ups clear a tile.
-Part ``pin``, which is off, binds each entry's flip-flops before placement to
-the free logic tile nearest the middle of its box and leaves the entry's other
-cells to the placer. In runs p28 and p29 it did not help: with user strength
-seed 1 legalised and nextpnr then stopped on an internal assertion in its
-annealing refinement, with weak strength seeds 1 to 4 did not legalise, and
-without the triple regions seeds 2 and 3 legalised but the refinement had not
-passed its first iteration after 10 minutes. Without the crossing regions
-seed 1 legalised and routed on both netlists and seed 3 did not legalise;
-without the triple regions every seed legalised within minutes, but
-``clk_core`` fell (88.3 MHz on p29 seed 2). The records are in
-``runs/full-pnr``.
+With the committed flow on the netlist of run p30 it finished on seeds 1 and 4
+and not on seeds 2 and 3. nextpnr's strict legaliser places a cell that finds
+no free legal site by ripping up one other cell at a time and testing the tile
+again, so a flip-flop whose small box has a flip-flop of another control set
+in every tile cannot be placed until the legaliser's rare random rip-ups clear
+a tile. Part ``pin``, which is off, binds each entry's flip-flops before
+placement to the free logic tile nearest the middle of its box and leaves the
+entry's other cells to the placer. It ran on the netlists of commits 6db9093
+and 189d604 (runs p28 and p29), on which the committed flow legalised on no
+seed, and did not help: with user strength seed 1 legalised and nextpnr then
+stopped on an internal assertion in its annealing refinement, with weak
+strength seeds 1 to 4 did not legalise, and without the triple regions seeds 2
+and 3 legalised but the refinement had not passed its first iteration after 10
+minutes. Without the crossing regions seed 1 legalised and routed on both of
+those netlists and seed 3 did not legalise; without the triple regions every
+seed legalised within minutes, but ``clk_core`` fell (88.3 MHz on p29 seed 2).
+The records are in ``runs/full-pnr``.
 
 The band split group of a triple feeds the buffers of the same three channels,
 so its outputs and its lanes' multipliers stay in the channel units' columns.
@@ -181,7 +182,10 @@ Three rules keep each region to one control set:
 
 ``flow/control_sets.py`` counts the control sets of a synthesized netlist, for
 the die and for each region, with the fewest tiles that its flip-flops fill,
-and fails when a region needs more than 90% of its tiles.
+and fails when a region needs more than 90% of its tiles. ``flow/tile_fill.py``
+reads a placement and gives, for the die and for each region, the share of
+logic tiles that hold a flip-flop and so are closed to flip-flops of every
+other clock and reset.
 
 Why
 ---
