@@ -8,7 +8,8 @@ none.
 
     python3 flow/tile_fill.py build/pnr/seed1/veritate_top_placed.json
 
-It exits with 2 on a placement it cannot read or that holds no flip-flop.
+It exits with 2 on a placement it cannot read or that holds no flip-flop, and on a region without
+logic tiles.
 """
 import collections
 import json
@@ -53,7 +54,8 @@ def main():
     for name, (x0, y0, x1, y1) in regions:
         tiles = [(x, y) for x in COLUMNS if x0 <= x <= x1 for y in ROWS if y0 <= y <= y1]
         if not tiles:
-            continue
+            print(f"tile_fill: region {name} ({x0},{y0}-{x1},{y1}) holds no logic tile")
+            return 2
         count = [flip_flops[tile] for tile in tiles]
         print(f"{name:10s} {f'{x0},{y0}-{x1},{y1}':20s} {len(tiles):6d} {sum(count) / (8 * len(tiles)):8.1%} "
               f"{sum(1 for c in count if c) / len(tiles):7.1%} {sum(1 for c in count if c == 8) / len(tiles):6.1%} "
